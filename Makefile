@@ -2,6 +2,8 @@
 
 BUILD ?= build
 NUM_CORES ?= 8
+# Detailed routing is most of the run time, and its result depends on the thread count.
+ROUTE_CORES ?= 12
 DESIGN_JSON ?= design.json
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
@@ -11,12 +13,13 @@ SIGNOFF ?= signoff
 # DFFHQx4 has no scan twin and the scan swap needs every flop as DFFHQN.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	WORK_HOME=$(BUILD)/flow \
-	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(ORFS_MAKE) NUM_CORES=$(NUM_CORES)
+ORFS_ROUTE = $(ORFS_MAKE) NUM_CORES=$(ROUTE_CORES)
 
 RESULTS = $(BUILD)/flow/results/asap7/menkib_srt/base
 LOGS = $(BUILD)/flow/logs/asap7/menkib_srt/base
@@ -42,10 +45,10 @@ grt: cts
 	$(ORFS) grt
 
 route: grt
-	$(ORFS) route
+	$(ORFS_ROUTE) route
 
 finish: route
-	$(ORFS) finish
+	$(ORFS_ROUTE) finish
 
 clean-flow:
 	rm -rf $(BUILD)/flow

@@ -33,3 +33,8 @@ views:
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/menkib_srt.gds
 	cp $(VIEW_RESULTS)/menkib_srt.pin_order $(VIEW_DIR)/
 	cp constraints/menkib_srt_common.sdc constraints/menkib_srt_func.sdc constraints/menkib_srt_shift.sdc $(VIEW_DIR)/
+
+# Cell area in the SRAM pin channels, for the design review
+.PHONY: channel-use
+channel-use:
+	CHANNEL_ODB=$(RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/channel_use.tcl
