@@ -28,7 +28,7 @@ PLACED = $(RESULTS)/3_place.odb
 
 export FLOW_HOME
 
-.PHONY: synth floorplan place cts grt route finish clean-flow
+.PHONY: synth floorplan place cts grt route finish eco clean-flow
 synth:
 	$(ORFS) synth
 
@@ -50,6 +50,23 @@ route: grt
 finish: route
 	$(ORFS_ROUTE) finish
 
+# Repair against extracted parasitics on the routed block, then the flow's final report and GDS of the
+# eco variant. The block is signed off from there.
+ECO_RESULTS = $(BUILD)/flow/results/asap7/menkib_srt/eco
+eco: finish
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_0_swaps.txt: $(RESULTS)/6_final.odb flow/scripts/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	ECO_RESULTS=$(abspath $(ECO_RESULTS)) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_swaps.txt flow/scripts/eco_grid.tcl
+	ECO_GRID_IN=$(RESULTS)/6_final.odb ECO_SWAPS=$< ECO_GRID_OUT=$@ \
+		$(OPENROAD) -no_init -exit -log $(LOGS)/6_0_eco_grid.log flow/scripts/eco_grid.tcl
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
+
 clean-flow:
 	rm -rf $(BUILD)/flow
 
@@ -60,7 +77,7 @@ IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(REPORTS)/lay
 images:
 	mkdir -p doc/images
 	IMAGE_ODB=$(PLACED) IMAGE_FILE=doc/images/menkib_srt_placed.png IMAGE_VIEW=units $(IMAGE)
-	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_FILE=doc/images/menkib_srt_routed.png IMAGE_VIEW=wires $(IMAGE)
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=doc/images/menkib_srt_routed.png IMAGE_VIEW=wires $(IMAGE)
 
 # Checks on the placed block
 .PHONY: check-placed check-floorplan check-floorplan-bad ci-flow signoff-early

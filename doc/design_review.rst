@@ -82,8 +82,12 @@ Plan review
      - medium
      - Only write-stage registers and SRAM hold buffers sit in the channels.
        Run heads and leaves form a block south of each SRAM pair.
-     - placement and global route (runs 01 and 06): no overflow, 28.8% track
-       usage at global route. The use of the channels alone was not measured.
+     - placement, global and detailed route (runs 01, 06, 08): no overflow,
+       28.8% track usage at global route, clean detailed route. ``make
+       channel-use`` on the routed block (run 08) finds standard cells on
+       952 um2 of the eight channels' 2,903 um2 (33%): write stages 282 um2,
+       run heads 247 um2, repair and clock buffers 202 um2, SRAM wrappers
+       123 um2, the rest under 60 um2 each.
    * - R8
      - The size table left out run-head muxes and the flow's hold buffers,
        and sizing from the netlist before the scan swap adds about five

@@ -1,4 +1,4 @@
-# Standard-cell area in the SRAM pin channels of each lane tile, by unit
+# Standard-cell area in the SRAM pin channels of each lane tile, by unit, without filler cells
 
 if {![info exists ::env(CHANNEL_ODB)] || ![file readable $::env(CHANNEL_ODB)]} {
   puts "FAIL channel-use: CHANNEL_ODB is not set or not readable"
@@ -48,8 +48,8 @@ proc unit_of {name} {
   if {[regexp {^(hold|rebuffer|split|wire|input|output|place|clkbuf|clkload|max_cap|max_length|sram_clock)} $name]} {
     return "repair and clock buffers"
   }
-  if {[regexp {^(TAP|FILLER|PHY)} $name]} {
-    return "taps and fill"
+  if {[regexp {^(TAP|PHY)} $name]} {
+    return "taps"
   }
   return "other"
 }
@@ -93,7 +93,7 @@ foreach channel $channels {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]

@@ -6,12 +6,13 @@ OPENROAD ?= openroad
 OWN_BUILD ?= $(BUILD)/own
 OWN_THREADS ?= 4
 
-CHECK_RESULTS ?= $(BUILD)/flow/results/asap7/menkib_srt/base
-SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
+FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/menkib_srt/base
+CHECK_RESULTS ?= $(BUILD)/flow/results/asap7/menkib_srt/eco
+SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 ROUTED_ODB ?= $(CHECK_RESULTS)/6_final.odb
-CHAIN_FILE ?= $(CHECK_RESULTS)/menkib_srt.scan_chains
+CHAIN_FILE ?= $(FLOW_RESULTS)/menkib_srt.scan_chains
 SRAM_MODEL = models/fakeregfile_128x64.sv
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_PLAN_ROUTED ?= 1

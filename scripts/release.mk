@@ -6,7 +6,7 @@ UNIT_BUILD ?= $(BUILD)/units
 .PHONY: signoff signoff-run unit-sizes
 
 # The whole chain from a clean checkout: GDS, the signoff command, then our own checks.
-signoff: finish
+signoff: eco
 	$(MAKE) signoff-run
 	$(MAKE) check-floorplan check-own check-own-bad
 
@@ -20,7 +20,7 @@ unit-sizes:
 
 # Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin order
 VIEW_DIR ?= $(BUILD)/views
-VIEW_RESULTS ?= $(RESULTS)
+VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_VARS ?= $(BUILD)/flow/objects/asap7/menkib_srt/base/vars.tcl
 
 .PHONY: views
@@ -31,10 +31,10 @@ views:
 		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(VIEW_DIR)/views_$$corner.log scripts/views.tcl || exit 1; \
 	done
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/menkib_srt.gds
-	cp $(VIEW_RESULTS)/menkib_srt.pin_order $(VIEW_DIR)/
+	cp $(RESULTS)/menkib_srt.pin_order $(VIEW_DIR)/
 	cp constraints/menkib_srt_common.sdc constraints/menkib_srt_func.sdc constraints/menkib_srt_shift.sdc $(VIEW_DIR)/
 
 # Cell area in the SRAM pin channels, for the design review
 .PHONY: channel-use
 channel-use:
-	CHANNEL_ODB=$(RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/channel_use.tcl
+	CHANNEL_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/channel_use.tcl

@@ -3,11 +3,13 @@
 include = "signoff/menkib_srt.limits.toml"
 design = "design.json"
 
+# The final block is the routed one after the repair stage (make eco).
 [vars]
-results = "build/flow/results/asap7/menkib_srt/base"
+flow = "build/flow/results/asap7/menkib_srt/base"
+results = "build/flow/results/asap7/menkib_srt/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$flow/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

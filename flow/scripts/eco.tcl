@@ -1,0 +1,249 @@
+# Timing and slew repair on the routed block, by threshold-voltage swaps only
+# The flow repairs against estimated parasitics, and the extracted ones leave a few paths and slews
+# just over. The L, R and SL variants of a cell share one layout, so a swap needs no new routing and
+# the extracted parasitics stay valid. A detailed route of the whole block with new cells in it
+# needed more than the machine's 48 GB. The result is a list of swaps, 6_0_swaps.txt.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] corner_report.tcl]
+set eco_dir $::env(ECO_RESULTS)
+file mkdir $eco_dir
+
+# Extracted parasitics, as in the final report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/6_0_timing.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_dir/6_0_timing.spef
+}
+
+proc report_state {stage} {
+  puts "ECO slack and limits $stage the swaps"
+  report_corners
+  report_check_types -max_slew -max_capacitance -violators -max_count 40
+}
+report_state before
+
+# Margins in ps, the same as the flow's
+set setup_margin 2.0
+set hold_margin 5.0
+
+proc variant {cell vt} {
+  set master [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" other] || $other eq $master} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$other]] == 0} {
+    return ""
+  }
+  return $other
+}
+
+proc swap {cell vt reason} {
+  set other [variant $cell $vt]
+  if {$other eq ""} {
+    return 0
+  }
+  set name [get_full_name $cell]
+  puts "ECO swap $name [get_property $cell ref_name] -> $other ($reason)"
+  lappend ::swaps [list $name [get_property $cell ref_name] $cell]
+  replace_cell $cell $other
+  return 1
+}
+
+proc is_logic {cell} {
+  set name [get_full_name $cell]
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock)} $name]} {
+    return 0
+  }
+  set master [get_property $cell ref_name]
+  return [expr {![regexp {^(fakeregfile|DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]}]
+}
+
+proc worst {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+
+set swaps {}
+
+# Setup at the slow corner: the logic cells of each path under the margin go to SLVT. Path objects
+# do not survive a netlist change, so each round collects its cells first.
+for {set round 0} {$round < 6 && [worst slow max] < $setup_margin} {incr round} {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 20 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+    set slack [format %.1f [sta::time_sta_ui [$path_end slack]]]
+    foreach pin [[$path_end path] pins] {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        if {[get_full_name $cell] ne "" && [is_logic $cell]} {
+          dict set cells [get_full_name $cell] [list $cell $slack]
+        }
+      }
+    }
+  }
+  set changed 0
+  dict for {name entry} $cells {
+    incr changed [swap [lindex $entry 0] SL "setup [lindex $entry 1] ps"]
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Slew: the driver of each pin over its limit goes to SLVT.
+set report $eco_dir/6_0_slew.rpt
+report_check_types -max_slew -violators -max_count 1000 > $report
+set stream [open $report]
+set drivers {}
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "ECO: pin $pin_name of the slew report not found"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [lindex [get_cells -quiet -of_objects $driver] 0]
+    if {$cell ne "" && [get_full_name $cell] ni [lmap other $drivers {get_full_name $other}]} {
+      lappend drivers $cell
+    }
+  }
+}
+close $stream
+foreach cell $drivers {
+  swap $cell SL "slew"
+}
+
+# The RVT register has a longer hold time of its own, so its data and scan inputs are checked too.
+proc input_hold {cell} {
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set pin_slack [get_property $pin slack_min]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+
+# Hold at the fast corner: the launching register of each path under the margin goes to a slower
+# Vt, and back where that costs its setup. Swaps for setup and slew come first, since they speed up
+# some short paths too.
+for {set round 0} {$round < 4 && [worst fast min] < $hold_margin} {incr round} {
+  set starts [dict create]
+  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set start [lindex [get_cells -quiet -of_objects $pin] 0]
+      if {$start ne "" && [regexp {^(DFF|SDF)} [get_property $start ref_name]]} {
+        dict set starts [get_full_name $start] [list $start [format %.1f [sta::time_sta_ui [$path_end slack]]]]
+        break
+      }
+    }
+  }
+  set changed 0
+  dict for {name entry} $starts {
+    lassign $entry start slack
+    set master [get_property $start ref_name]
+    set own_before [input_hold $start]
+    if {[swap $start R "hold $slack ps"]} {
+      set own_after [input_hold $start]
+      if {[worst slow max] < 0} {
+        puts "ECO swap $name back to $master: setup"
+        replace_cell $start $master
+      } elseif {$own_after < 0 && $own_after < $own_before} {
+        puts "ECO swap $name back to $master: its own hold time"
+        replace_cell $start $master
+      } else {
+        incr changed
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# A register input that still misses hold gets the SLVT register, whose hold time is shorter, where
+# that leaves the block's worst hold slack no worse.
+for {set round 0} {$round < 4 && [worst fast min] < 0} {incr round} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 20 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set end [lindex [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] 0]
+    if {$end ne "" && [regexp {^(DFF|SDF)} [get_property $end ref_name]]} {
+      dict set ends [get_full_name $end] [list $end [format %.1f [sta::time_sta_ui [$path_end slack]]]]
+    }
+  }
+  set changed 0
+  dict for {name entry} $ends {
+    lassign $entry end slack
+    set master [get_property $end ref_name]
+    set before [worst fast min]
+    if {[swap $end SL "own hold time, $slack ps"]} {
+      if {[worst fast min] < $before || [worst slow max] < 0} {
+        puts "ECO swap $name back to $master: hold or setup elsewhere"
+        replace_cell $end $master
+      } else {
+        incr changed
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# A write-data pin that still misses hold with an RVT register in front gets its SRAM clocked
+# earlier: the last buffers of that SRAM's clock chain go to SLVT, one at a time.
+for {set round 0} {$round < 8 && [worst fast min] < 0} {incr round} {
+  set chains {}
+  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 20 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set end_pin [get_full_name [lindex [[$path_end path] pins] 0]]
+    if {[regexp {g_lane\[([0-9]+)\]\.u_lane\.g_pair\[([0-9]+)\]\.u_sram\.u_macro/} $end_pin -> lane pair]} {
+      lappend chains "sram_clock_${lane}_$pair"
+    }
+  }
+  set changed 0
+  foreach chain [lsort -unique $chains] {
+    set buffers [lsort -decreasing -dictionary [get_full_name [get_cells -quiet ${chain}_buffer_*]]]
+    foreach buffer $buffers {
+      set cell [get_cells $buffer]
+      if {[swap $cell SL "SRAM clock for hold"]} {
+        incr changed
+        break
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+report_state after
+puts "ECO swaps: [llength $swaps]"
+if {[worst slow max] < 0 || [worst fast min] < 0} {
+  puts "ECO: slack is still negative after the swaps"
+}
+
+# Extraction rewrites the routed wires in an order that streams to the GDS with missing and
+# shortened segments, so this database is not written. The swaps go to a list that the next step
+# applies to the routed database as it came from the flow.
+set stream [open $eco_dir/6_0_swaps.txt w]
+foreach entry $swaps {
+  lassign $entry name old cell
+  set new [get_property $cell ref_name]
+  if {$new ne $old} {
+    puts $stream "$name $new"
+  }
+}
+close $stream
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/5_route.sdc
