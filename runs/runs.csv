@@ -7,3 +7,5 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
 05-clock-tree,2026-12-24,clock tree,-7.9,-24.4,4.7,,,21383,108330,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/4_cts.odb
 06-global-route,2026-12-24,global route,0.7,0,4.7,0,,21440,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/5_1_grt.odb
 07-detailed-route,2026-12-24,detailed route (stopped at iteration 2),,,,0,4323 after iteration 1,,109086,/var/cache/menkib/flow-dev/route
+08-detailed-route,2026-12-24,detailed route and whole sign-off,-3.1,-3.1,-3.6,0,0 router; 1 signoff routing fault,16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/6_final.odb
+09-eco,2026-12-24,repair by Vt swaps and straps; sign-off stopped after drc failed,9.6,0,2.8,0,GDS lost 26 segments,,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
