@@ -60,8 +60,12 @@ $(ECO_RESULTS)/6_0_swaps.txt: $(RESULTS)/6_final.odb flow/scripts/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_swaps.txt flow/scripts/eco_grid.tcl
-	ECO_GRID_IN=$(RESULTS)/6_final.odb ECO_SWAPS=$< ECO_GRID_OUT=$@ \
+$(ECO_RESULTS)/6_0_route.def: $(RESULTS)/6_final.odb flow/eco_route.txt flow/scripts/eco_route_patch.py
+	mkdir -p $(ECO_RESULTS)
+	python3 flow/scripts/eco_route_patch.py $(RESULTS)/6_final.def flow/eco_route.txt $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_swaps.txt $(ECO_RESULTS)/6_0_route.def flow/scripts/eco_grid.tcl
+	ECO_GRID_IN=$(RESULTS)/6_final.odb ECO_SWAPS=$< ECO_ROUTE_DEF=$(ECO_RESULTS)/6_0_route.def ECO_GRID_OUT=$@ \
 		$(OPENROAD) -no_init -exit -log $(LOGS)/6_0_eco_grid.log flow/scripts/eco_grid.tcl
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -69,3 +69,27 @@ carry no signal, so no wire moves::
 
 The flow's own drop analysis in the final report of the eco variant fell from
 3.1% (19.7 mV) to 2.17% on VDD.
+
+Sign-off of this version
+------------------------
+
+`signoff run` on the ``eco`` variant of this version passed slack, clocks,
+electrical, ir, power, grid, placement, equivalence and the rest, and failed
+drc, lvs and routing. The tool's lines::
+
+    gds/wires 26 wires, vias or pins of the database are missing from the GDS:
+      on M2 at 204.636 15.165 um, on M2 at 228.576 19.323 um, ...
+    rule/M2.S.6 255 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+    rule/M3.S.6 1899 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    rule/V1.M2.EN.2 22417 of 'enclosure of V1 by M2 on one side : 5nm'
+    rules/Min_Area/M2 30092 in .../routing/violations.txt
+
+The GDS of run 08 had none of these, and the stage changed no wire. The stage
+had written its database after the parasitic extraction, and the extractor
+splits and reorders the routed wires for its own use. 26 segments were then
+missing from the GDS, and the spacing, enclosure and area failures fit wire
+ends that lost their extensions (inferred from the rules that failed; the
+wires were not compared one by one). The stage was split so that the
+extracting session (``flow/scripts/eco.tcl``) writes only the list of swaps,
+and a second session (``flow/scripts/eco_grid.tcl``) applies the list to the
+database that the flow left. That version is run 10.

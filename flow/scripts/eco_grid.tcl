@@ -1,4 +1,4 @@
-# Threshold-voltage swaps and denser M8 and M9 supply straps on the routed block
+# Threshold-voltage swaps, hand route edits and denser M8 and M9 supply straps on the routed block
 # The SRAMs draw most of the block's current, and the M8 straps between the M9 pins carried it with
 # 4.3% of static drop. A second set of M8 and M9 straps halfway between the first halves both the
 # distance to a pin and the current in each strap. M8 and M9 carry no signal, so no route changes.
@@ -21,6 +21,32 @@ foreach line [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 puts "ECO swaps applied: $swapped"
+
+# Hand route edits (flow/eco_route.txt, written as DEF by eco_route_patch.py): each listed net loses its
+# wire and gets the edited one from the DEF; its connections stay.
+set stream [open $::env(ECO_ROUTE_DEF)]
+set patched {}
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*-\s+(\S+)\s*$} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO: no routed net $name"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend patched $net
+  }
+}
+close $stream
+if {$patched eq {}} {
+  error "ECO: no net in $::env(ECO_ROUTE_DEF)"
+}
+read_def -floorplan_initialize $::env(ECO_ROUTE_DEF)
+foreach net $patched {
+  if {[$net getWire] eq "NULL"} {
+    error "ECO: [$net getName] has no wire after the route edit"
+  }
+}
+puts "ECO route edits applied: [llength $patched] nets"
 
 proc count_shapes {} {
   set counts [dict create]
