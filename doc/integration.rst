@@ -47,6 +47,14 @@ count from the mean clock arrival at the block's registers, so the chip's
 clock must arrive at the block's clock pin with the latency that its own
 timing assumes for the channel.
 
+In the signed-off block (run 10) the mean clock arrival at the port
+registers, from the ``clk`` pin, is 317 ps at the slow corner, 235 ps at the
+typical and 190 ps at the fast one, and those registers lie within 33 ps of
+it. The block keeps thin margins: +10.1 ps of setup slack and +2.7 ps of hold
+slack, the hold on the SRAM write-data pins of lane 3, pair 0. A chip that
+times the block flat rather than from its views should expect hold there a
+few picoseconds from that figure.
+
 Clocks, resets and modes
 ------------------------
 
@@ -63,6 +71,6 @@ so a chain of odd length inverts its pattern.
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on M9. M8 and M9 carry power
-only. The static drop is budgeted at 3% per rail inside the block, with 3 mW
+The block's supplies are ``VDD`` and ``VSS`` on M9 (25 and 26 strap pins in
+the signed-off block). M8 and M9 carry power only. The static drop is budgeted at 3% per rail inside the block, with 3 mW
 assumed for each SRAM, and the chip grid must leave room for it.
