@@ -79,9 +79,10 @@ With the rows removed, the second run::
     SIGNOFF PASS menkib_srt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The drc check runs the deck on a sample of the die (79 of its 392 windows).
-A second drc run with another draw (``--only drc --seed 7``, in a folder of its
-own) also passed, on 79 other windows; the remaining windows have not been
-run through the deck.
+Three more drc runs with other draws (``--only drc --seed 7``, ``11`` and
+``13``, each in a folder of its own, about 21 minutes each on 3 threads) also
+passed. The draws may overlap, so the four together cover at most 316 of the
+392 windows; the deck has not been run on the whole die at once.
 
 Worst paths
 -----------

@@ -46,7 +46,7 @@ empty. The figures below come from run 10, on the flow files of commit
 | power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 10, `signoff` power |
 | outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the floorplan, 57.4% routed | floorplan step, run 01; run 10 |
 | size | about 50,000 cells (estimate) | 92,376 after synthesis, 109,086 routed | run 10 |
-| DRC, LVS | clean | pass (`signoff` drc on 79 of 392 windows; 79 others also pass with `--seed 7`) | run 10 |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows; three more draws, `--seed 7`, `11` and `13`, also pass) | run 10 |
 | coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 10 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | run 10 |
 
@@ -97,8 +97,9 @@ Open and weak points (`signoff/pending` is empty):
 - Margins are thin: hold +2.7 ps at the SRAM write-data pins of lane 3, pair 0,
   setup +10.1 ps, the worst slew 2 ps under its limit. A top that times the
   block flat may see hold a few picoseconds worse than the block alone.
-- The drc check ran the deck on two samples of 79 windows each (the default
-  draw and `--seed 7`), not on all 392 windows of the die.
+- The drc check runs the deck on a sample of 79 of the die's 392 windows.
+  Four draws passed (the default and seeds 7, 11 and 13); the draws may
+  overlap, and the deck has not been run on the whole die at once.
 - `make signoff` has not been run end to end from a clean checkout. The
   block of run 10 was built stage by stage (runs 05 to 10), each stage
   reusing the database before it, and its synthesis read the RTL of e625af2.
