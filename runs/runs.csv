@@ -10,3 +10,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
 08-detailed-route,2026-12-24,detailed route and whole sign-off,-3.1,-3.1,-3.6,0,0 router; 1 signoff routing fault,16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/6_final.odb
 09-eco,2026-12-24,repair by Vt swaps and straps; sign-off stopped after drc failed,9.6,0,2.8,0,GDS lost 26 segments,,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
 10-eco-signoff,2026-12-24,repair stage with route edit; whole sign-off PASS,10.1,0,2.7,0,0 (signoff drc and routing pass),16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
+11-rebuild,2026-12-24,clean-clone rebuild of 6b20bac; stopped at the route edit,14.8,0,-2.3 (slow),0,not run,,,/var/cache/menkib/rebuild-6b20bac/build/flow/results/asap7/menkib_srt

@@ -100,12 +100,14 @@ Open and weak points (`signoff/pending` is empty):
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
   Four draws passed (the default and seeds 7, 11 and 13); the draws may
   overlap, and the deck has not been run on the whole die at once.
-- `make signoff` has not been run end to end from a clean checkout. The
-  block of run 10 was built stage by stage (runs 05 to 10), each stage
-  reusing the database before it, and its synthesis read the RTL of e625af2.
-  A rebuild from the frozen RTL synthesizes a netlist that differs in the one
-  tied bit, so its placement and routes differ from run 08's and its repair
-  must be judged again.
+- `make signoff` does not yet rebuild a signed-off block from a clean
+  checkout. The block of run 10 was built stage by stage (runs 05 to 10),
+  each stage reusing the database before it, and its synthesis read the RTL
+  of e625af2. A rebuild of commit 6b20bac from a clean clone (run 11), which
+  synthesizes the frozen RTL, routed clean in 1 h 52 min, but after its
+  swaps kept a 2.3 ps hold miss at the slow corner, and its repair stage
+  stopped at the route edit, whose net is routed otherwise there. No
+  sign-off ran on that build.
 - The route edit of the repair stage (`flow/eco_route.txt`) names routing
   statements of run 08's detailed route. A rebuild that routes differently
   stops the stage, and the edit must then be found again.
