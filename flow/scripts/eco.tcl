@@ -66,6 +66,23 @@ proc worst {scene side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
 }
 
+# Hold is repaired at both corners: the fast corner has the least delay, but the slow corner's clock
+# tree skew is larger, and a rebuild of the block once kept a miss of 2.3 ps at the slow corner only.
+set hold_scenes {fast slow}
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap scene $::hold_scenes {worst $scene min}]]
+}
+
+# Hold paths under a slack limit at every hold scene, each endpoint once per scene
+proc hold_paths {slack_max count} {
+  set paths {}
+  foreach scene $::hold_scenes {
+    lappend paths {*}[find_timing_paths -scenes $scene -path_delay min -group_path_count $count \
+                        -endpoint_path_count 1 -slack_max $slack_max]
+  }
+  return $paths
+}
+
 set swaps {}
 
 # Setup at the slow corner: the logic cells of each path under the margin go to SLVT. Path objects
@@ -132,13 +149,12 @@ proc input_hold {cell} {
   return $slack
 }
 
-# Hold at the fast corner: the launching register of each path under the margin goes to a slower
+# Hold at both corners: the launching register of each path under the margin goes to a slower
 # Vt, and back where that costs its setup. Swaps for setup and slew come first, since they speed up
 # some short paths too.
-for {set round 0} {$round < 4 && [worst fast min] < $hold_margin} {incr round} {
+for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
   set starts [dict create]
-  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max $hold_margin] {
+  foreach path_end [hold_paths $hold_margin 100] {
     foreach pin [lreverse [[$path_end path] pins]] {
       set start [lindex [get_cells -quiet -of_objects $pin] 0]
       if {$start ne "" && [regexp {^(DFF|SDF)} [get_property $start ref_name]]} {
@@ -172,10 +188,9 @@ for {set round 0} {$round < 4 && [worst fast min] < $hold_margin} {incr round} {
 
 # A register input that still misses hold gets the SLVT register, whose hold time is shorter, where
 # that leaves the block's worst hold slack no worse.
-for {set round 0} {$round < 4 && [worst fast min] < 0} {incr round} {
+for {set round 0} {$round < 4 && [worst_hold] < 0} {incr round} {
   set ends [dict create]
-  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 20 \
-                      -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [hold_paths 0 20] {
     set end [lindex [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] 0]
     if {$end ne "" && [regexp {^(DFF|SDF)} [get_property $end ref_name]]} {
       dict set ends [get_full_name $end] [list $end [format %.1f [sta::time_sta_ui [$path_end slack]]]]
@@ -185,9 +200,9 @@ for {set round 0} {$round < 4 && [worst fast min] < 0} {incr round} {
   dict for {name entry} $ends {
     lassign $entry end slack
     set master [get_property $end ref_name]
-    set before [worst fast min]
+    set before [worst_hold]
     if {[swap $end SL "own hold time, $slack ps"]} {
-      if {[worst fast min] < $before || [worst slow max] < 0} {
+      if {[worst_hold] < $before || [worst slow max] < 0} {
         puts "ECO swap $name back to $master: hold or setup elsewhere"
         replace_cell $end $master
       } else {
@@ -202,10 +217,9 @@ for {set round 0} {$round < 4 && [worst fast min] < 0} {incr round} {
 
 # A write-data pin that still misses hold with an RVT register in front gets its SRAM clocked
 # earlier: the last buffers of that SRAM's clock chain go to SLVT, one at a time.
-for {set round 0} {$round < 8 && [worst fast min] < 0} {incr round} {
+for {set round 0} {$round < 8 && [worst_hold] < 0} {incr round} {
   set chains {}
-  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 20 \
-                      -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [hold_paths 0 20] {
     set end_pin [get_full_name [lindex [[$path_end path] pins] 0]]
     if {[regexp {g_lane\[([0-9]+)\]\.u_lane\.g_pair\[([0-9]+)\]\.u_sram\.u_macro/} $end_pin -> lane pair]} {
       lappend chains "sram_clock_${lane}_$pair"
@@ -229,7 +243,7 @@ for {set round 0} {$round < 8 && [worst fast min] < 0} {incr round} {
 
 report_state after
 puts "ECO swaps: [llength $swaps]"
-if {[worst slow max] < 0 || [worst fast min] < 0} {
+if {[worst slow max] < 0 || [worst_hold] < 0} {
   puts "ECO: slack is still negative after the swaps"
 }
 

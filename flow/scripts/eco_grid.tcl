@@ -26,7 +26,9 @@ puts "ECO swaps applied: $swapped"
 # wire and gets the edited one from the DEF; its connections stay.
 set stream [open $::env(ECO_ROUTE_DEF)]
 set patched {}
+set listed ""
 foreach line [split [read $stream] "\n"] {
+  regexp {^NETS\s+([0-9]+)\s*;} $line -> listed
   if {[regexp {^\s*-\s+(\S+)\s*$} $line -> name]} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
@@ -37,10 +39,12 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-if {$patched eq {}} {
-  error "ECO: no net in $::env(ECO_ROUTE_DEF)"
+if {$listed eq "" || $listed != [llength $patched]} {
+  error "ECO: $::env(ECO_ROUTE_DEF) declares '$listed' nets and lists [llength $patched]"
 }
-read_def -floorplan_initialize $::env(ECO_ROUTE_DEF)
+if {$patched ne {}} {
+  read_def -floorplan_initialize $::env(ECO_ROUTE_DEF)
+}
 foreach net $patched {
   if {[$net getWire] eq "NULL"} {
     error "ECO: [$net getName] has no wire after the route edit"

@@ -4,7 +4,8 @@
 Reads the routed block's DEF (the flow's 6_final.def) and the edit list (flow/eco_route.txt), and writes a
 DEF with only those nets, each with its routing statements edited as listed. eco_grid.tcl destroys the
 nets' wires and reads this DEF back. Stops, writing nothing, if a net is missing or an old statement does not
-occur exactly once in its net, so that a changed route is never patched blindly.
+occur exactly once in its net, so that a changed route is never patched blindly. An edit list with no net
+writes a DEF with no nets, and the repair stage then changes no wire.
 
 Usage: eco_route_patch.py BLOCK.def EDITS.txt OUT.def
 """
@@ -60,7 +61,7 @@ def main():
     block_def, edits_path, out_path = sys.argv[1:]
     edits = read_edits(edits_path)
     if not edits:
-        sys.exit(f'{edits_path}: no edits')
+        print(f'{edits_path}: no route edits for this block')
     header, nets = read_nets(block_def, {name for name, _ in edits})
     if len(header) != 5:
         sys.exit(f'{block_def}: header incomplete: {header}')
