@@ -1,6 +1,8 @@
 # Full rebuild and sign-off
 
 SIGNOFF_CORES ?= 8
+# For instance SIGNOFF_ARGS=--record, to add the run to the command's records
+SIGNOFF_ARGS ?=
 UNIT_BUILD ?= $(BUILD)/units
 
 .PHONY: signoff signoff-run unit-sizes
@@ -11,7 +13,7 @@ signoff: eco
 	$(MAKE) check-floorplan check-own check-own-bad
 
 signoff-run:
-	$(SIGNOFF) run signoff/menkib_srt.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/menkib_srt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 unit-sizes:
 	mkdir -p $(UNIT_BUILD)
