@@ -73,14 +73,11 @@ proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap scene $::hold_scenes {worst $scene min}]]
 }
 
-# Hold paths under a slack limit at every hold scene, each endpoint once per scene
-proc hold_paths {slack_max count} {
-  set paths {}
-  foreach scene $::hold_scenes {
-    lappend paths {*}[find_timing_paths -scenes $scene -path_delay min -group_path_count $count \
-                        -endpoint_path_count 1 -slack_max $slack_max]
-  }
-  return $paths
+# Hold paths under a slack limit, one scene at a time: the path objects of one search are freed by the
+# next, so each scene's paths are read before the next scene is searched.
+proc hold_paths {scene slack_max count} {
+  return [find_timing_paths -scenes $scene -path_delay min -group_path_count $count \
+            -endpoint_path_count 1 -slack_max $slack_max]
 }
 
 set swaps {}
@@ -149,17 +146,31 @@ proc input_hold {cell} {
   return $slack
 }
 
-# Hold at both corners: the launching register of each path under the margin goes to a slower
-# Vt, and back where that costs its setup. Swaps for setup and slew come first, since they speed up
-# some short paths too.
+# Hold at both corners: the launching register (or the first logic cell after an input port) of each
+# path under the margin goes to a slower Vt, and back where that costs its setup. Swaps for setup and
+# slew come first, since they speed up some short paths too.
 for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
   set starts [dict create]
-  foreach path_end [hold_paths $hold_margin 100] {
-    foreach pin [lreverse [[$path_end path] pins]] {
-      set start [lindex [get_cells -quiet -of_objects $pin] 0]
-      if {$start ne "" && [regexp {^(DFF|SDF)} [get_property $start ref_name]]} {
-        dict set starts [get_full_name $start] [list $start [format %.1f [sta::time_sta_ui [$path_end slack]]]]
-        break
+  foreach scene $hold_scenes {
+    foreach path_end [hold_paths $scene $hold_margin 100] {
+      # The first cell from the start: the launching register, or on a path from an input port the
+      # first logic cell after the port (the rebuild of run 11 missed at the slow corner on the scan
+      # input buffer of chain 1). The endpoint's own register is never taken for the start.
+      set pins [[$path_end path] pins]
+      set end_cell [lindex [get_cells -quiet -of_objects [lindex $pins 0]] 0]
+      set end_name [expr {$end_cell eq "" ? "" : [get_full_name $end_cell]}]
+      foreach pin [lreverse $pins] {
+        set start [lindex [get_cells -quiet -of_objects $pin] 0]
+        if {$start eq ""} {
+          continue
+        }
+        if {[get_full_name $start] eq $end_name} {
+          break
+        }
+        if {[regexp {^(DFF|SDF)} [get_property $start ref_name]] || [is_logic $start]} {
+          dict set starts [get_full_name $start] [list $start [format %.1f [sta::time_sta_ui [$path_end slack]]]]
+          break
+        }
       }
     }
   }
@@ -190,10 +201,12 @@ for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
 # that leaves the block's worst hold slack no worse.
 for {set round 0} {$round < 4 && [worst_hold] < 0} {incr round} {
   set ends [dict create]
-  foreach path_end [hold_paths 0 20] {
-    set end [lindex [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] 0]
-    if {$end ne "" && [regexp {^(DFF|SDF)} [get_property $end ref_name]]} {
-      dict set ends [get_full_name $end] [list $end [format %.1f [sta::time_sta_ui [$path_end slack]]]]
+  foreach scene $hold_scenes {
+    foreach path_end [hold_paths $scene 0 20] {
+      set end [lindex [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] 0]
+      if {$end ne "" && [regexp {^(DFF|SDF)} [get_property $end ref_name]]} {
+        dict set ends [get_full_name $end] [list $end [format %.1f [sta::time_sta_ui [$path_end slack]]]]
+      }
     }
   }
   set changed 0
@@ -219,10 +232,12 @@ for {set round 0} {$round < 4 && [worst_hold] < 0} {incr round} {
 # earlier: the last buffers of that SRAM's clock chain go to SLVT, one at a time.
 for {set round 0} {$round < 8 && [worst_hold] < 0} {incr round} {
   set chains {}
-  foreach path_end [hold_paths 0 20] {
-    set end_pin [get_full_name [lindex [[$path_end path] pins] 0]]
-    if {[regexp {g_lane\[([0-9]+)\]\.u_lane\.g_pair\[([0-9]+)\]\.u_sram\.u_macro/} $end_pin -> lane pair]} {
-      lappend chains "sram_clock_${lane}_$pair"
+  foreach scene $hold_scenes {
+    foreach path_end [hold_paths $scene 0 20] {
+      set end_pin [get_full_name [lindex [[$path_end path] pins] 0]]
+      if {[regexp {g_lane\[([0-9]+)\]\.u_lane\.g_pair\[([0-9]+)\]\.u_sram\.u_macro/} $end_pin -> lane pair]} {
+        lappend chains "sram_clock_${lane}_$pair"
+      }
     }
   }
   set changed 0
