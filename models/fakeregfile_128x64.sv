@@ -24,9 +24,27 @@ module fakeregfile_128x64 (
   // Read port
   // A read of the address written on the same edge gives X. The check samples the
   // write pins at the read edge, which is exact while both clocks are one net.
+  // The specification's write stage never reads the word that it writes in the
+  // same cycle (it forwards the hold register instead), so such a read is an error.
+  // The error is judged once the write port has been idle for eight edges, which
+  // happens only after reset: the state before reset is random in gate simulation.
+  logic [3:0] idle_edges = '0;
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      if (idle_edges != 4'd8) begin
+        idle_edges <= '0;
+      end
+    end else if (idle_edges != 4'd8) begin
+      idle_edges <= idle_edges + 4'd1;
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
+        if (idle_edges == 4'd8) begin
+          $error("fakeregfile_128x64 %m: read of address %0d while it is written", raddr_in);
+        end
         rdata_out <= 'x;
       end else begin
         rdata_out <= memory[raddr_in];
