@@ -106,11 +106,14 @@ Plan review
      - placed and global-route timing at the slow corner (runs 01, 06): the
        worst setup slack over all paths, root loops included, is +2.4 ps
        placed and +0.7 ps after global route. Routed and extracted
-       (``signoff`` slack, runs 08 and 10): the one miss of run 08 (-3.1 ps)
-       was on the core reset path, not in a root loop; on the repaired block
-       of run 10 the worst setup slack is +10.1 ps (a run head to a write
-       stage's clock gate), and the worst path from a root input FIFO's head
-       to the slot FIFO beside the root has +16.6 ps.
+       (``signoff`` slack, runs 08, 10 and 12): the one miss of run 08
+       (-3.1 ps) was on the core reset path, not in a root loop; on the
+       repaired block of run 10 the worst setup slack is +10.1 ps (a run head
+       to a write stage's clock gate), and the worst path from a root input
+       FIFO's head to the slot FIFO beside the root has +16.6 ps. On the
+       clean-clone rebuild of run 12 that root path is the worst of the
+       block, at +17.0 ps (lane 2's odd root input FIFO to its slot FIFO's
+       clock gate).
 
 Second review
 -------------

@@ -11,3 +11,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
 09-eco,2026-12-24,repair by Vt swaps and straps; sign-off stopped after drc failed,9.6,0,2.8,0,GDS lost 26 segments,,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
 10-eco-signoff,2026-12-24,repair stage with route edit; whole sign-off PASS,10.1,0,2.7,0,0 (signoff drc and routing pass),16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
 11-rebuild,2026-12-24,clean-clone rebuild of 6b20bac; stopped at the route edit,14.8,0,-2.3 (slow),0,not run,,,/var/cache/menkib/rebuild-6b20bac/build/flow/results/asap7/menkib_srt
+12-rebuild-signoff,2026-12-25,clean-clone make signoff with slew margin; whole sign-off PASS,17.0,0,1.1,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r12/build/flow/results/asap7/menkib_srt/eco

@@ -2,16 +2,16 @@ name,figure,value
 menkib_srt,bench_event_span_cycles,64
 menkib_srt,bench_latency_cycles,70
 menkib_srt,bench_stubs_per_cycle,4
-menkib_srt,cell_area_um2,16778.9
+menkib_srt,cell_area_um2,16807.4
 menkib_srt,core_area_um2,37327.7
 menkib_srt,die_area_um2,39121.6
 menkib_srt,excepted_endpoints,2848
 menkib_srt,exceptions,7
-menkib_srt,hold_slack_ns,0.002728
+menkib_srt,hold_slack_ns,0.001099
 menkib_srt,max_delays_ns,1
 menkib_srt,period_ns,1
-menkib_srt,power_mw,157.486
-menkib_srt,setup_slack_ns,0.010146
-menkib_srt,synth_cells,92376
+menkib_srt,power_mw,157.493
+menkib_srt,setup_slack_ns,0.017028
+menkib_srt,synth_cells,92518
 menkib_srt,timed_endpoints,94136
-menkib_srt,wire_length_um,850928
+menkib_srt,wire_length_um,850929

@@ -26,7 +26,8 @@ VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_VARS ?= $(BUILD)/flow/objects/asap7/menkib_srt/base/vars.tcl
 
 .PHONY: views
-views:
+# The flow's variables are written by 'make vars' (in the Makefile), which a fresh build has not run yet.
+views: $(FLOW_VARS)
 	mkdir -p $(VIEW_DIR)
 	for corner in slow fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_VARS=$(VIEW_VARS) \

@@ -11,44 +11,48 @@ project's own Tcl.
 
 ![placed block: lanes 0 to 3 in green, yellow, cyan and pink under their SRAMs, link units in orange along the south edge](doc/images/menkib_srt_placed.png)
 
-![routed block of run 10: signal wires on M2 to M7, the sixteen SRAMs along the north edge](doc/images/menkib_srt_routed.png)
+![routed block of run 12: signal wires on M2 to M7, the sixteen SRAMs along the north edge](doc/images/menkib_srt_routed.png)
 
-The routed block above is the repaired database of run 10.
+Both pictures show the block of run 12: its placed database and its repaired
+routed database.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 
-**The block is signed off: `SIGNOFF PASS` (run 10).** It was routed and
-streamed to GDS at full size (run 08). A repair stage on the routed database
-(`make eco`: threshold-voltage swaps, one hand route edit and added M8 and M9
-supply straps; runs 09 and 10) then met the four misses and the routing fault
-that run 08 had left, and `signoff run signoff/menkib_srt.toml` passed whole,
-in both modes at every corner, on the repaired block, with `signoff/pending`
-empty. The figures below come from run 10, on the flow files of commit
-91bfe17, unless the row names another run.
+**The block is signed off: `SIGNOFF PASS` (run 12).** `make signoff` on a
+clean clone rebuilt it from the frozen RTL to GDS: synthesis, placement, clock
+tree, global route (with a slew repair 25% under the limit), detailed route,
+and the repair stage on the routed block (`make eco`: threshold-voltage swaps
+and added M8 and M9 supply straps, no route edit). `signoff run
+signoff/menkib_srt.toml` then passed whole, in both modes at every corner,
+with `signoff/pending` empty, and the project's own checks passed. Synthesis
+to clock tree came from the clean-clone build of run 11, whose stages read the
+same files (run 12 says how). The figures below come from run 12, on the flow
+files of commit cb0f868, unless the row names another run.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +10.1 ps worst slack, 0 endpoints missing (extracted); -3.1 ps before the repair (run 08) | run 10, `signoff` slack |
-| hold at FF (and SS) | met | +2.7 ps at FF, +6.2 ps at SS; -3.6 ps at FF before the repair (run 08) | run 10, `signoff` slack |
-| register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns (224 ps to spare); `crossings` and `constrained` pass | run 10 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 10 |
-| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 33.4 ps at SS | run 10 |
-| slew | 320 ps | worst 318 ps, 0 pins over (27 over before the repair, run 08) | run 10, `signoff` electrical |
-| latency, first stub | at most 76 cycles | 70 cycles in every run | bench, run 10 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted) | run 12, `signoff` slack |
+| hold at FF (and SS) | met | +1.1 ps at FF, +1.6 ps at SS, +6.8 ps at TT | run 12, `signoff` slack |
+| register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns; `crossings` and `constrained` pass | run 12 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 12 |
+| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 37.0 ps at SS (at most 50) | run 12 |
+| slew | 320 ps | worst 285 ps (FF), 0 pins over; 110 pins over after the swaps in run 11, before the slew margin | run 12, `signoff` electrical |
+| clock-pin slew | 60 ps | 48.6 ps at TT | run 12, `signoff` clocks |
+| latency, first stub | at most 76 cycles | 70 cycles in every run | bench, run 12 |
 | event span | at most 64 cycles | 64 | same run |
 | throughput | 4 stubs per cycle (one per lane) | 4.000 | same run, `test=workload` |
-| SLVT share | at most 25% | 5.38% (5,864 of 109,086 cells) (`make check-vt` on the repaired block) | run 10 |
-| static IR drop | at most 3% per rail | 2.32% on VDD, 1.47% on VSS (4.33% on VDD before the added straps, run 08) | run 10, `signoff` ir |
-| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 10, `signoff` power |
-| outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the floorplan, 57.4% routed | floorplan step, run 01; run 10 |
-| size | about 50,000 cells (estimate) | 92,376 after synthesis, 109,086 routed | run 10 |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows; three more draws, `--seed 7`, `11` and `13`, also pass) | run 10 |
-| coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 10 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | run 10 |
+| SLVT share | at most 25% | 4.95% (5,427 of 109,639 cells) (`make check-vt`) | run 12 |
+| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS | run 12, `signoff` ir |
+| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 12, `signoff` power |
+| outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 12 (`make check-floorplan`, `signoff` size) |
+| size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 12 |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows) | run 12 |
+| coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 12 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 12 |
 
 ## Status
 
@@ -61,25 +65,36 @@ Closed:
   floorplan, pin order, SRAM tiles and power grid; CI holds the placed block
   to the floorplan and scan targets and runs `signoff --early`.
 - Clock tree and global route with no overflow and timing met at both corners
-  (runs 05 and 06).
-- Detailed route with no router violation, fill and GDS (run 08).
-- The repair stage on the routed block (`make eco`, runs 09 and 10) and the
-  whole sign-off of its result: `SIGNOFF PASS` with 28 checks passed (run 10).
-- Hand-off views from the repaired block (`make views`, run 10, into
-  `build/views`, not committed): GDS, abstract LEF, netlist, SDC, pin order,
-  and SPEF and Liberty for the slow and the fast corner, each corner in an
-  openroad session of its own. The fast view's clock-to-output at
+  (runs 05 and 06; in run 12 +3.6 ps of setup at the slow corner after the
+  slew repair).
+- Detailed route with no router violation, fill and GDS (runs 08 and 12).
+- The repair stage on the routed block (`make eco`, runs 09, 10 and 12) and
+  the whole sign-off of its result: `SIGNOFF PASS` with 27 checks passed
+  (run 12; run 10 passed on the block built stage by stage).
+- The full rebuild: `make signoff` on a clean clone (run 12) built the block
+  to GDS, ran `signoff` whole and the project's own checks. Synthesis to
+  clock tree were reused from run 11's clean-clone build, which read the same
+  files; detailed routing takes 1 h 51 min on 12 threads, with a peak of
+  40.5 GB.
+- Hand-off views (`make views`, into `build/views`, not committed): GDS,
+  abstract LEF, netlist, SDC, pin order, and SPEF and Liberty for the slow and
+  the fast corner, each corner in an openroad session of its own. Last made
+  from the block of run 10, where the fast view's clock-to-output at
   `lane0_data[0]` is 181 ps against 321 ps in the slow view (smallest load and
   slew).
-- The bus plan `doc/bus_plan.rst`, generated from the routed database by
-  `scripts/bus_plan.tcl`; `make signoff` fails when it differs.
-- The scan shift, four-state, SLVT and bus plan checks pass on the repaired
-  block, and each fails on its bad case (`make check-own`, `make check-own-bad`).
-- RTL freeze: the RTL is frozen at commit 2cd255c. The one change after the
-  first full RTL (commit e625af2) came from `signoff`'s rtl check on the
-  globally routed netlist, which found a hold-register bit that synthesis had
-  tied to a constant. The routed database was built from e625af2 and matches
-  2cd255c by that check. The outline is fixed with the freeze.
+- The bus plan `doc/bus_plan.rst`, generated from the routed database of run
+  12 by `scripts/bus_plan.tcl`; `make signoff` fails when it differs.
+- The scan shift, four-state, SLVT and bus plan checks pass on the block of
+  run 12, and each fails on its bad case (`make check-own`, `make
+  check-own-bad`).
+- RTL freeze: the RTL is frozen at commit 2cd255c, and the block of run 12
+  was synthesized from it. The one change after the first full RTL (commit
+  e625af2) came from `signoff`'s rtl check on the globally routed netlist,
+  which found a hold-register bit that synthesis had tied to a constant. The
+  outline is fixed with the freeze.
+- Every mutant of the draw is caught: the SRAM model now fails a read of the
+  word written on the same edge, which the specification's write stage never
+  does, and the read enable stuck at 1 makes that read (run 12).
 
 Open and weak points (`signoff/pending` is empty):
 
@@ -89,28 +104,26 @@ Open and weak points (`signoff/pending` is empty):
   as they stand; the block meets 3% with the larger figure.
 - The size is 1.8 times the statement's estimate of about 50,000 cells; the
   specification's Sizes section gives the count by unit and the reasons.
-- One mutant survives: the SRAM read enable stuck at 1. It only adds reads
-  whose data nothing uses, so no test at the pins can see it.
-- The routed database was synthesized from the RTL of e625af2; the frozen RTL
-  of 2cd255c differs only in a bit that synthesis had tied, and `signoff`'s
-  rtl check passes the routed netlist against 2cd255c.
-- Margins are thin: hold +2.7 ps at the SRAM write-data pins of lane 3, pair 0,
-  setup +10.1 ps, the worst slew 2 ps under its limit. A top that times the
-  block flat may see hold a few picoseconds worse than the block alone.
+- Hold margins are thin: +1.1 ps at the fast corner (`link0_data[51]` to its
+  link register) and +1.6 ps at the slow corner (`scan_in[1]` to the first
+  register of chain 1). Both start at input ports, so they depend on the
+  input delays of the SDC. The repair stage judges hold without the 5% OCV
+  derate that `signoff` applies, and its own figures (+3.5 and +5.5 ps) read
+  about 2.4 and 3.9 ps higher. A top that times the block flat may see hold a
+  few picoseconds from these figures.
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
-  Four draws passed (the default and seeds 7, 11 and 13); the draws may
-  overlap, and the deck has not been run on the whole die at once.
-- `make signoff` does not yet rebuild a signed-off block from a clean
-  checkout. The block of run 10 was built stage by stage (runs 05 to 10),
-  each stage reusing the database before it, and its synthesis read the RTL
-  of e625af2. A rebuild of commit 6b20bac from a clean clone (run 11), which
-  synthesizes the frozen RTL, routed clean in 1 h 52 min, but after its
-  swaps kept a 2.3 ps hold miss at the slow corner, and its repair stage
-  stopped at the route edit, whose net is routed otherwise there. No
-  sign-off ran on that build.
-- The route edit of the repair stage (`flow/eco_route.txt`) names routing
-  statements of run 08's detailed route. A rebuild that routes differently
-  stops the stage, and the edit must then be found again.
+  For the block of run 10 four draws passed (the default and seeds 7, 11
+  and 13); for run 12 only the default draw has run. The deck has not been
+  run on the whole die at once.
+- The rebuild of run 12 reused synthesis to clock tree from run 11's
+  build rather than running them again; both were clean clones and those
+  stages' files did not change, but a rerun of those stages at the current
+  commit has not been compared with them.
+- The hand-off views have not been made again from the block of run 12.
+- The repair stage's route edits (`flow/eco_route.txt`, empty now) belong to
+  one detailed route. Any change before detailed routing can bring a new
+  routing fault that needs an edit found again from `signoff`'s routing
+  check.
 
 ## Running
 
