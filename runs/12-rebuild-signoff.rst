@@ -172,3 +172,13 @@ Findings and weaknesses:
   stage judges hold without the OCV derate that `signoff` applies; judging
   it with the derate would leave more margin.
 - The drc deck ran on the default draw of windows only for this block.
+
+Hand-off views
+--------------
+
+``make views`` first stopped in the clone, since it reads the flow's
+variables (``vars.tcl``), which a fresh build had not written; the target now
+writes them first. It then made the views in 3 minutes, each corner in an
+openroad session of its own. The clock-to-output at ``lane0_data[0]`` (the
+Liberty table's smallest load and slew) is 319 ps in the slow view and 180 ps
+in the fast one.

@@ -76,11 +76,11 @@ Closed:
   clock tree were reused from run 11's clean-clone build, which read the same
   files; detailed routing takes 1 h 51 min on 12 threads, with a peak of
   40.5 GB.
-- Hand-off views (`make views`, into `build/views`, not committed): GDS,
-  abstract LEF, netlist, SDC, pin order, and SPEF and Liberty for the slow and
-  the fast corner, each corner in an openroad session of its own. Last made
-  from the block of run 10, where the fast view's clock-to-output at
-  `lane0_data[0]` is 181 ps against 321 ps in the slow view (smallest load and
+- Hand-off views from the block of run 12 (`make views`, 3 minutes, into
+  `build/views`, not committed): GDS, abstract LEF, netlist, SDC, pin order,
+  and SPEF and Liberty for the slow and the fast corner, each corner in an
+  openroad session of its own. The fast view's clock-to-output at
+  `lane0_data[0]` is 180 ps against 319 ps in the slow view (smallest load and
   slew).
 - The bus plan `doc/bus_plan.rst`, generated from the routed database of run
   12 by `scripts/bus_plan.tcl`; `make signoff` fails when it differs.
@@ -119,7 +119,6 @@ Open and weak points (`signoff/pending` is empty):
   build rather than running them again; both were clean clones and those
   stages' files did not change, but a rerun of those stages at the current
   commit has not been compared with them.
-- The hand-off views have not been made again from the block of run 12.
 - The repair stage's route edits (`flow/eco_route.txt`, empty now) belong to
   one detailed route. Any change before detailed routing can bring a new
   routing fault that needs an edit found again from `signoff`'s routing
