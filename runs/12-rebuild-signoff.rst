@@ -171,7 +171,10 @@ Findings and weaknesses:
 - The hold margin is thinner than run 10's, at input ports. The repair
   stage judges hold without the OCV derate that `signoff` applies; judging
   it with the derate would leave more margin.
-- The drc deck ran on the default draw of windows only for this block.
+- Two more drc draws on this block (``--only drc --seed 7`` and ``11``, each
+  in a folder of its own, about 22 minutes each on 3 threads) also passed.
+  With the default draw they cover at most 237 of the 392 windows, as the
+  draws may overlap; the deck has not run on the whole die at once.
 
 Hand-off views
 --------------

@@ -50,7 +50,7 @@ files of commit cb0f868, unless the row names another run.
 | power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 12, `signoff` power |
 | outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 12 (`make check-floorplan`, `signoff` size) |
 | size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 12 |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows) | run 12 |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows; two more draws, `--seed 7` and `11`, also pass) | run 12 |
 | coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 12 |
 | mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 12 |
 
@@ -112,9 +112,9 @@ Open and weak points (`signoff/pending` is empty):
   about 2.4 and 3.9 ps higher. A top that times the block flat may see hold a
   few picoseconds from these figures.
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
-  For the block of run 10 four draws passed (the default and seeds 7, 11
-  and 13); for run 12 only the default draw has run. The deck has not been
-  run on the whole die at once.
+  For the block of run 12 three draws passed (the default and seeds 7 and
+  11; for run 10 four). The draws may overlap, and the deck has not been run
+  on the whole die at once.
 - The rebuild of run 12 reused synthesis to clock tree from run 11's
   build rather than running them again; both were clean clones and those
   stages' files did not change, but a rerun of those stages at the current
@@ -127,13 +127,17 @@ Open and weak points (`signoff/pending` is empty):
 ## Running
 
 The landing checks are `make ci` (what `.ci/run` calls; the last measured run, on a
-clean clone with its steps side by side, took 29 minutes while a sign-off run
-shared the machine). They run the testbench, coverage and mutants through `signoff`, the
+clean clone of commit 0a86f17 with an empty home, passed 6 of 6 in 30 minutes
+while two drc runs shared the machine). They run the testbench, coverage and mutants through `signoff`, the
 flow through placement, the constraint and floorplan checks (and the
 floorplan check on a damaged copy), and `signoff run --early` on the placed
 database, and end with a line `ci: N passed, N failed`. `make signoff`
 rebuilds the block from a clean checkout to GDS and runs the whole sign-off
-and the project's own checks (`make check-own`, `make check-own-bad`).
+and the project's own checks (`make check-own`, `make check-own-bad`); in
+run 12 it took 3 h 24 min from global route on (detailed routing 1 h 51 min
+on 12 threads, peak 40.5 GB), and synthesis to clock tree took about 40
+minutes in run 11. `make signoff SIGNOFF_ARGS=--record` also writes the
+figures to `runs/signoff.csv`. `make views` writes the hand-off views.
 
 Tools the project needs, all installed on the build machine: `signoff` (the
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (with its
