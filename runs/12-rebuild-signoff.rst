@@ -141,8 +141,8 @@ the clock gate of the slot FIFO beside the root (``u_slot.u_gate0.u_icg/ENA``).
 Hold at the fast corner (+1.1 ps): ``link0_data[51]`` to link 0's input
 register ``in_data[51]``. At the slow corner (+1.6 ps): ``scan_in[1]``
 through ``scan_in_buffer_1`` (now RVT) to chain 1's first register. Both
-start at input ports, and the repair stage's own figures for them, without
-the 5% OCV derate of `signoff`, are +3.5 and +5.5 ps.
+start at input ports. The repair stage's own worst hold figures were +3.5 ps
+(fast) and +5.5 ps (slow); the two paths were not compared one by one.
 
 =========================  ==========================  ===========================
 figure                     run 10 (stage by stage)     run 12 (clean-clone rebuild)
@@ -168,9 +168,10 @@ Findings and weaknesses:
 - The committed flow now rebuilds a signed-off block from a clean checkout,
   with no hand route edit. Synthesis to clock tree were not run again in
   this run; they came from run 11's clean-clone build of the same files.
-- The hold margin is thinner than run 10's, at input ports. The repair
-  stage judges hold without the OCV derate that `signoff` applies; judging
-  it with the derate would leave more margin.
+- The hold margin is thinner than run 10's, at input ports, and `signoff`
+  reads 2.4 to 3.9 ps less hold slack than the repair stage. Both apply the
+  same derates; the stage extracts one set of parasitics and reads it for
+  both corners, which is a likely cause that has not been traced.
 - Two more drc draws on this block (``--only drc --seed 7`` and ``11``, each
   in a folder of its own, about 22 minutes each on 3 threads) also passed.
   With the default draw they cover at most 237 of the 392 windows, as the

@@ -107,10 +107,12 @@ Open and weak points (`signoff/pending` is empty):
 - Hold margins are thin: +1.1 ps at the fast corner (`link0_data[51]` to its
   link register) and +1.6 ps at the slow corner (`scan_in[1]` to the first
   register of chain 1). Both start at input ports, so they depend on the
-  input delays of the SDC. The repair stage judges hold without the 5% OCV
-  derate that `signoff` applies, and its own figures (+3.5 and +5.5 ps) read
-  about 2.4 and 3.9 ps higher. A top that times the block flat may see hold a
-  few picoseconds from these figures.
+  input delays of the SDC. The repair stage's own worst hold figures (+3.5 ps
+  fast, +5.5 ps slow) read 2.4 and 3.9 ps higher than `signoff`'s. Both
+  apply the same derates (the flow SDC sources the common one); the stage
+  reads one set of extracted parasitics for both corners, which is a likely
+  cause, but the difference has not been traced path by path. A top that
+  times the block flat may see hold a few picoseconds from these figures.
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
   For the block of run 12 three draws passed (the default and seeds 7 and
   11; for run 10 four). The draws may overlap, and the deck has not been run
