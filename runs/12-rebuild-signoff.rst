@@ -167,7 +167,11 @@ Findings and weaknesses:
 
 - The committed flow now rebuilds a signed-off block from a clean checkout,
   with no hand route edit. Synthesis to clock tree were not run again in
-  this run; they came from run 11's clean-clone build of the same files.
+  this run; they came from run 11's clean-clone build of the same files. A
+  later ``make cts`` on a clean clone of commit 7be254f (39 min 45 s) wrote
+  ``1_2_yosys.v``, ``3_place.odb`` and ``4_cts.odb`` with the same SHA-1 as
+  run 11's (``fe5fd0e7...`` for the clock-tree database). Global and
+  detailed route were not repeated.
 - The hold margin is thinner than run 10's, at input ports, and `signoff`
   reads 2.4 to 3.9 ps less hold slack than the repair stage. Both apply the
   same derates; the stage extracts one set of parasitics and reads it for

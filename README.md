@@ -118,9 +118,10 @@ Open and weak points (`signoff/pending` is empty):
   11; for run 10 four). The draws may overlap, and the deck has not been run
   on the whole die at once.
 - The rebuild of run 12 reused synthesis to clock tree from run 11's
-  build rather than running them again; both were clean clones and those
-  stages' files did not change, but a rerun of those stages at the current
-  commit has not been compared with them.
+  build. A later `make cts` on a clean clone of commit 7be254f (40 minutes)
+  wrote a synthesized netlist, placed database and clock-tree database
+  identical to run 11's (same SHA-1), so those stages repeat exactly; global
+  route and detailed route were not run twice.
 - The repair stage's route edits (`flow/eco_route.txt`, empty now) belong to
   one detailed route. Any change before detailed routing can bring a new
   routing fault that needs an edit found again from `signoff`'s routing
