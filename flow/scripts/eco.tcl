@@ -4,9 +4,10 @@
 # the extracted parasitics stay valid. A detailed route of the whole block with new cells in it
 # needed more than the machine's 48 GB. The result is a list of swaps, 6_0_swaps.txt.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 source [file join [file dirname [info script]] corner_report.tcl]
 set eco_dir $::env(ECO_RESULTS)
 file mkdir $eco_dir
@@ -15,9 +16,24 @@ file mkdir $eco_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/6_0_timing.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_dir/6_0_timing.spef
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_dir/6_0_timing.spef
+  }
 }
+read_parasitics
+
+# The committed constraints, read again on this database. The flow's 6_final.sdc holds the input and
+# output delays' reference registers as they were chosen after the clock tree, on estimated
+# parasitics; sign-off chooses them afresh on the extracted block, one corner a session. With the
+# frozen choice, this stage read hold at the input ports 2.4 to 3.9 ps better than sign-off did (run 12).
+# With the choice made here over both corners, the routed block of run 12 read hold 0.93 ps at the
+# fast corner and 2.54 ps at the slow one, against sign-off's 1.10 and 1.65: the hold margin below
+# covers that difference. The parasitics are read again once the loads are set, as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(MENKIB_FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
 
 proc report_state {stage} {
   puts "ECO slack and limits $stage the swaps"
@@ -153,9 +169,11 @@ for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
   set starts [dict create]
   foreach scene $hold_scenes {
     foreach path_end [hold_paths $scene $hold_margin 100] {
-      # The first cell from the start: the launching register, or on a path from an input port the
-      # first logic cell after the port (the rebuild of run 11 missed at the slow corner on the scan
-      # input buffer of chain 1). The endpoint's own register is never taken for the start.
+      # The first cell from the start that is not RVT yet: the launching register, or on a path from
+      # an input port the first logic cell after the port (the rebuild of run 11 missed at the slow
+      # corner on the scan input buffer of chain 1), or the next one where that is RVT already (run 12
+      # left 1.1 ps at link0_data[51], whose first buffer was RVT). The endpoint's own register is
+      # never taken.
       set pins [[$path_end path] pins]
       set end_cell [lindex [get_cells -quiet -of_objects [lindex $pins 0]] 0]
       set end_name [expr {$end_cell eq "" ? "" : [get_full_name $end_cell]}]
@@ -167,7 +185,7 @@ for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
         if {[get_full_name $start] eq $end_name} {
           break
         }
-        if {[regexp {^(DFF|SDF)} [get_property $start ref_name]] || [is_logic $start]} {
+        if {([regexp {^(DFF|SDF)} [get_property $start ref_name]] || [is_logic $start]) && [variant $start R] ne ""} {
           dict set starts [get_full_name $start] [list $start [format %.1f [sta::time_sta_ui [$path_end slack]]]]
           break
         }
