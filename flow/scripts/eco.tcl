@@ -165,10 +165,14 @@ proc input_hold {cell} {
 # Hold at both corners: the launching register (or the first logic cell after an input port) of each
 # path under the margin goes to a slower Vt, and back where that costs its setup. Swaps for setup and
 # slew come first, since they speed up some short paths too.
-for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
+# Each round takes up to 300 paths a corner; run 13 ended its four rounds of 100 at 2.6 ps (slow) and
+# 3.5 ps (fast), under the margin.
+for {set round 0} {$round < 8 && [worst_hold] < $hold_margin} {incr round} {
   set starts [dict create]
+  set found 0
   foreach scene $hold_scenes {
-    foreach path_end [hold_paths $scene $hold_margin 100] {
+    foreach path_end [hold_paths $scene $hold_margin 300] {
+      incr found
       # The first cell from the start that is not RVT yet: the launching register, or on a path from
       # an input port the first logic cell after the port (the rebuild of run 11 missed at the slow
       # corner on the scan input buffer of chain 1), or the next one where that is RVT already (run 12
@@ -210,17 +214,20 @@ for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
       }
     }
   }
+  puts [format "ECO hold round %d: %d paths under %.1f ps, %d cells to slow, %d kept; worst hold now %.1f ps" \
+          $round $found $hold_margin [dict size $starts] $changed [worst_hold]]
   if {$changed == 0} {
     break
   }
 }
 
-# A register input that still misses hold gets the SLVT register, whose hold time is shorter, where
-# that leaves the block's worst hold slack no worse.
-for {set round 0} {$round < 4 && [worst_hold] < 0} {incr round} {
+# A register input that is still under the margin gets the SLVT register, whose hold time is
+# shorter, where that leaves the block's worst hold slack no worse. Run 13's last paths under the
+# margin had an RVT cell at every stage already, so the step above could not slow them further.
+for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
   set ends [dict create]
   foreach scene $hold_scenes {
-    foreach path_end [hold_paths $scene 0 20] {
+    foreach path_end [hold_paths $scene $hold_margin 20] {
       set end [lindex [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] 0]
       if {$end ne "" && [regexp {^(DFF|SDF)} [get_property $end ref_name]]} {
         dict set ends [get_full_name $end] [list $end [format %.1f [sta::time_sta_ui [$path_end slack]]]]
@@ -241,6 +248,59 @@ for {set round 0} {$round < 4 && [worst_hold] < 0} {incr round} {
       }
     }
   }
+  puts [format "ECO endpoint round %d: %d registers, %d kept; worst hold now %.1f ps" \
+          $round [dict size $ends] $changed [worst_hold]]
+  if {$changed == 0} {
+    break
+  }
+}
+
+# A register input still under the margin, with no cell left to slow on its path and no SLVT register
+# that helps, gets its clock earlier: the clock buffer that drives its clock pin goes to SLVT, where
+# that leaves the block's worst hold slack no worse and setup within its margin. In run 13 the path
+# from scan_in[1] to the first register of chain 1, whose clock arrives 75 ps after the mean that
+# the port budget counts from, stayed at 2.6 ps at the slow corner.
+proc clock_driver {register} {
+  foreach pin [get_pins -quiet -of_objects $register -filter "is_clock==1"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [lindex [get_cells -quiet -of_objects $driver] 0]
+      if {$cell ne "" && [regexp {^clkbuf} [get_full_name $cell]]} {
+        return $cell
+      }
+    }
+  }
+  return ""
+}
+for {set round 0} {$round < 4 && [worst_hold] < $hold_margin} {incr round} {
+  set drivers [dict create]
+  foreach scene $hold_scenes {
+    foreach path_end [hold_paths $scene $hold_margin 20] {
+      set end [lindex [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]] 0]
+      if {$end eq "" || ![regexp {^(DFF|SDF)} [get_property $end ref_name]]} {
+        continue
+      }
+      set driver [clock_driver $end]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name $driver] [list $driver [format %.1f [sta::time_sta_ui [$path_end slack]]]]
+      }
+    }
+  }
+  set changed 0
+  dict for {name entry} $drivers {
+    lassign $entry driver slack
+    set master [get_property $driver ref_name]
+    set before [worst_hold]
+    if {[swap $driver SL "earlier clock for hold, $slack ps"]} {
+      if {[worst_hold] < $before || [worst slow max] < $setup_margin} {
+        puts "ECO swap $name back to $master: hold or setup elsewhere"
+        replace_cell $driver $master
+      } else {
+        incr changed
+      }
+    }
+  }
+  puts [format "ECO clock round %d: %d clock buffers, %d kept; worst hold now %.1f ps" \
+          $round [dict size $drivers] $changed [worst_hold]]
   if {$changed == 0} {
     break
   }
@@ -275,6 +335,10 @@ for {set round 0} {$round < 8 && [worst_hold] < 0} {incr round} {
 }
 
 report_state after
+foreach scene $hold_scenes {
+  puts "ECO worst hold path at $scene"
+  report_checks -scenes $scene -path_delay min -fields {slew cap}
+}
 puts "ECO swaps: [llength $swaps]"
 if {[worst slow max] < 0 || [worst_hold] < 0} {
   puts "ECO: slack is still negative after the swaps"
