@@ -176,6 +176,9 @@ Findings and weaknesses:
   reads 2.4 to 3.9 ps less hold slack than the repair stage. Both apply the
   same derates; the stage extracts one set of parasitics and reads it for
   both corners, which is a likely cause that has not been traced.
+  (Run 13 traced it: the parasitics were the same, and the stage read the
+  port budgets from the registers that the flow had chosen after the clock
+  tree, where ``signoff`` chooses them on the extracted block.)
 - Two more drc draws on this block (``--only drc --seed 7`` and ``11``, each
   in a folder of its own, about 22 minutes each on 3 threads) also passed.
   With the default draw they cover at most 237 of the 392 windows, as the

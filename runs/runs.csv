@@ -12,3 +12,5 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
 10-eco-signoff,2026-12-24,repair stage with route edit; whole sign-off PASS,10.1,0,2.7,0,0 (signoff drc and routing pass),16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
 11-rebuild,2026-12-24,clean-clone rebuild of 6b20bac; stopped at the route edit,14.8,0,-2.3 (slow),0,not run,,,/var/cache/menkib/rebuild-6b20bac/build/flow/results/asap7/menkib_srt
 12-rebuild-signoff,2026-12-25,clean-clone make signoff with slew margin; whole sign-off PASS,17.0,0,1.1,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r12/build/flow/results/asap7/menkib_srt/eco
+13-eco-port-budgets,2026-12-25,repair stage reads the committed SDC on the routed block (run 12 route); whole sign-off PASS,17.0,0,1.6,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r13/build/flow/results/asap7/menkib_srt/eco
+14-eco-hold-margin,2026-12-25,repair stage to its hold margin with SLVT clock buffers (run 12 route); whole sign-off PASS,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r14/build/flow/results/asap7/menkib_srt/eco

@@ -7,11 +7,11 @@ menkib_srt,core_area_um2,37327.7
 menkib_srt,die_area_um2,39121.6
 menkib_srt,excepted_endpoints,2848
 menkib_srt,exceptions,7
-menkib_srt,hold_slack_ns,0.001099
+menkib_srt,hold_slack_ns,0.004375
 menkib_srt,max_delays_ns,1
 menkib_srt,period_ns,1
-menkib_srt,power_mw,157.493
-menkib_srt,setup_slack_ns,0.017028
+menkib_srt,power_mw,157.495
+menkib_srt,setup_slack_ns,0.017041
 menkib_srt,synth_cells,92518
 menkib_srt,timed_endpoints,94136
 menkib_srt,wire_length_um,850929

@@ -11,48 +11,52 @@ project's own Tcl.
 
 ![placed block: lanes 0 to 3 in green, yellow, cyan and pink under their SRAMs, link units in orange along the south edge](doc/images/menkib_srt_placed.png)
 
-![routed block of run 12: signal wires on M2 to M7, the sixteen SRAMs along the north edge](doc/images/menkib_srt_routed.png)
+![routed block of runs 12 to 14: signal wires on M2 to M7, the sixteen SRAMs along the north edge](doc/images/menkib_srt_routed.png)
 
 Both pictures show the block of run 12: its placed database and its repaired
-routed database.
+routed database. Drawn again from run 14's databases (`make images`), they
+came out byte for byte the same, since the repair stage changes no wire or
+placement.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 
-**The block is signed off: `SIGNOFF PASS` (run 12).** `make signoff` on a
-clean clone rebuilt it from the frozen RTL to GDS: synthesis, placement, clock
-tree, global route (with a slew repair 25% under the limit), detailed route,
-and the repair stage on the routed block (`make eco`: threshold-voltage swaps
-and added M8 and M9 supply straps, no route edit). `signoff run
-signoff/menkib_srt.toml` then passed whole, in both modes at every corner,
-with `signoff/pending` empty, and the project's own checks passed. Synthesis
-to clock tree came from the clean-clone build of run 11, whose stages read the
-same files (run 12 says how). The figures below come from run 12, on the flow
-files of commit cb0f868, unless the row names another run.
+**The block is signed off: `SIGNOFF PASS` (run 14).** `make signoff` on a
+clean clone rebuilt it from the frozen RTL to GDS in run 12: synthesis,
+placement, clock tree, global route (with a slew repair 25% under the limit),
+detailed route, and the repair stage on the routed block (`make eco`:
+threshold-voltage swaps and added M8 and M9 supply straps, no route edit).
+Runs 13 and 14 changed the repair stage only, and ran `make signoff` again
+from that stage on run 12's routed database. In run 14 `signoff run
+signoff/menkib_srt.toml` passed whole, in both modes at every corner, with
+`signoff/pending` empty, and the project's own checks passed. Synthesis to
+clock tree came from the clean-clone build of run 11, whose stages read the
+same files (run 12 says how). The figures below come from run 14, on the flow
+files of commit a74b37b, unless the row names another run.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted) | run 12, `signoff` slack |
-| hold at FF (and SS) | met | +1.1 ps at FF, +1.6 ps at SS, +6.8 ps at TT | run 12, `signoff` slack |
-| register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns; `crossings` and `constrained` pass | run 12 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 12 |
-| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 37.0 ps at SS (at most 50) | run 12 |
-| slew | 320 ps | worst 285 ps (FF), 0 pins over; 110 pins over after the swaps in run 11, before the slew margin | run 12, `signoff` electrical |
-| clock-pin slew | 60 ps | 48.6 ps at TT | run 12, `signoff` clocks |
-| latency, first stub | at most 76 cycles | 70 cycles in every run | bench, run 12 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted) | run 14, `signoff` slack |
+| hold at FF (and SS) | met | +4.4 ps at FF, +5.6 ps at SS, +7.9 ps at TT, in both modes (run 12: +1.1 and +1.6 ps) | run 14, `signoff` slack |
+| register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns; `crossings` and `constrained` pass | run 14 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 14 |
+| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 37.3 ps at SS (at most 50) | run 14 |
+| slew | 320 ps | worst 285 ps (FF), 0 pins over; 110 pins over after the swaps in run 11, before the slew margin | run 14, `signoff` electrical |
+| clock-pin slew | 60 ps | 48.6 ps at TT | run 14, `signoff` clocks |
+| latency, first stub | at most 76 cycles | 70 cycles in every run | bench, run 14 |
 | event span | at most 64 cycles | 64 | same run |
 | throughput | 4 stubs per cycle (one per lane) | 4.000 | same run, `test=workload` |
-| SLVT share | at most 25% | 4.95% (5,427 of 109,639 cells) (`make check-vt`) | run 12 |
-| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS | run 12, `signoff` ir |
-| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 12, `signoff` power |
-| outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 12 (`make check-floorplan`, `signoff` size) |
-| size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 12 |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows; two more draws, `--seed 7` and `11`, also pass) | run 12 |
-| coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 12 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 12 |
+| SLVT share | at most 25% | 4.95% (5,430 of 109,639 cells) (`make check-vt`) | run 14 |
+| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS | run 14, `signoff` ir |
+| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 14, `signoff` power |
+| outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 14 (`make check-floorplan`, `signoff` size) |
+| size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 14 (synthesis of run 11, route of run 12) |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); on run 12's block two more draws, `--seed 7` and `11`, also passed | run 14 (seeds: run 12) |
+| coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 14 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 14 |
 
 ## Status
 
@@ -68,24 +72,30 @@ Closed:
   (runs 05 and 06; in run 12 +3.6 ps of setup at the slow corner after the
   slew repair).
 - Detailed route with no router violation, fill and GDS (runs 08 and 12).
-- The repair stage on the routed block (`make eco`, runs 09, 10 and 12) and
-  the whole sign-off of its result: `SIGNOFF PASS` with 27 checks passed
-  (run 12; run 10 passed on the block built stage by stage).
+- The repair stage on the routed block (`make eco`, runs 09, 10, 12, 13 and
+  14) and the whole sign-off of its result: `SIGNOFF PASS` with 27 checks
+  passed (runs 12, 13 and 14; run 10 passed on the block built stage by
+  stage). The stage reads the committed SDC again on the routed block, so
+  that the port budgets count from registers chosen on extracted parasitics
+  as `signoff` chooses them (run 13), and repairs hold to its 5 ps margin at
+  both corners, with SLVT clock buffers where no data-path cell is left to
+  slow (run 14).
 - The full rebuild: `make signoff` on a clean clone (run 12) built the block
   to GDS, ran `signoff` whole and the project's own checks. Synthesis to
   clock tree were reused from run 11's clean-clone build, which read the same
   files; detailed routing takes 1 h 51 min on 12 threads, with a peak of
   40.5 GB.
-- Hand-off views from the block of run 12 (`make views`, 3 minutes, into
+- Hand-off views from the block of run 14 (`make views`, 3 minutes, into
   `build/views`, not committed): GDS, abstract LEF, netlist, SDC, pin order,
   and SPEF and Liberty for the slow and the fast corner, each corner in an
   openroad session of its own. The fast view's clock-to-output at
   `lane0_data[0]` is 180 ps against 319 ps in the slow view (smallest load and
   slew).
 - The bus plan `doc/bus_plan.rst`, generated from the routed database of run
-  12 by `scripts/bus_plan.tcl`; `make signoff` fails when it differs.
+  12 by `scripts/bus_plan.tcl`; `make signoff` fails when it differs, and it
+  matched run 14's routed database.
 - The scan shift, four-state, SLVT and bus plan checks pass on the block of
-  run 12, and each fails on its bad case (`make check-own`, `make
+  run 14, and each fails on its bad case (`make check-own`, `make
   check-own-bad`).
 - RTL freeze: the RTL is frozen at commit 2cd255c, and the block of run 12
   was synthesized from it. The one change after the first full RTL (commit
@@ -104,24 +114,34 @@ Open and weak points (`signoff/pending` is empty):
   as they stand; the block meets 3% with the larger figure.
 - The size is 1.8 times the statement's estimate of about 50,000 cells; the
   specification's Sizes section gives the count by unit and the reasons.
-- Hold margins are thin: +1.1 ps at the fast corner (`link0_data[51]` to its
-  link register) and +1.6 ps at the slow corner (`scan_in[1]` to the first
-  register of chain 1). Both start at input ports, so they depend on the
-  input delays of the SDC. The repair stage's own worst hold figures (+3.5 ps
-  fast, +5.5 ps slow) read 2.4 and 3.9 ps higher than `signoff`'s. Both
-  apply the same derates (the flow SDC sources the common one); the stage
-  reads one set of extracted parasitics for both corners, which is a likely
-  cause, but the difference has not been traced path by path. A top that
-  times the block flat may see hold a few picoseconds from these figures.
+- Hold margins are a few picoseconds: +4.4 ps at the fast corner
+  (`link0_data[36]` to its link register) and +5.6 ps at the slow corner
+  (`scan_in[1]` to the first register of chain 1). Both start at input
+  ports, so they depend on the SDC's input delays, which count from the mean
+  clock arrival. The repair stage reads both corners in one session, where
+  one register is chosen for each port budget; `signoff` chooses per corner,
+  and the two read up to 0.9 ps apart (runs 13 and 14). The flow's repairs
+  before the routed block still read the budgets from the registers chosen
+  after the clock tree, on estimated parasitics, and leave the last of the
+  margin to the repair stage. A top that times the block flat may see hold
+  a few picoseconds from these figures.
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
   For the block of run 12 three draws passed (the default and seeds 7 and
-  11; for run 10 four). The draws may overlap, and the deck has not been run
-  on the whole die at once.
+  11; for run 10 four), and for run 14's block, which differs from run 12's
+  in its threshold-voltage swaps (496 against 399), the default draw. The draws may
+  overlap, and the deck has not been run on the whole die at once.
 - The rebuild of run 12 reused synthesis to clock tree from run 11's
   build. A later `make cts` on a clean clone of commit 7be254f (40 minutes)
   wrote a synthesized netlist, placed database and clock-tree database
-  identical to run 11's (same SHA-1), so those stages repeat exactly; global
-  route and detailed route were not run twice.
+  identical to run 11's (same SHA-1), so those stages repeat exactly. A
+  `make grt` in the same clone (24 minutes, 8 threads) gave the same log,
+  route guides (same SHA-1) and instances, placement, nets and guides as run
+  12's, but its database differs from run 12's in 1,322 bytes of internal
+  records that were not traced (run 14). Detailed route has not been run
+  twice.
+- Runs 13 and 14 repeated only the repair stage and sign-off on run 12's
+  routed database; their changed repair stage has not yet followed a fresh
+  detailed route.
 - The repair stage's route edits (`flow/eco_route.txt`, empty now) belong to
   one detailed route. Any change before detailed routing can bring a new
   routing fault that needs an edit found again from `signoff`'s routing
@@ -130,16 +150,17 @@ Open and weak points (`signoff/pending` is empty):
 ## Running
 
 The landing checks are `make ci` (what `.ci/run` calls; the last measured run, on a
-clean clone of commit 0a86f17 with an empty home, passed 6 of 6 in 30 minutes
-while two drc runs shared the machine). They run the testbench, coverage and mutants through `signoff`, the
+clean clone of commit a74b37b with an empty home, passed 6 of 6 in 24 minutes
+while the repair stage and sign-off of run 14 shared the machine). They run the testbench, coverage and mutants through `signoff`, the
 flow through placement, the constraint and floorplan checks (and the
 floorplan check on a damaged copy), and `signoff run --early` on the placed
 database, and end with a line `ci: N passed, N failed`. `make signoff`
 rebuilds the block from a clean checkout to GDS and runs the whole sign-off
 and the project's own checks (`make check-own`, `make check-own-bad`); in
 run 12 it took 3 h 24 min from global route on (detailed routing 1 h 51 min
-on 12 threads, peak 40.5 GB), and synthesis to clock tree took about 40
-minutes in run 11. `make signoff SIGNOFF_ARGS=--record` also writes the
+on 12 threads, peak 40.5 GB), synthesis to clock tree took about 40
+minutes in run 11, and from the repair stage on it took 50 minutes in run
+14. `make signoff SIGNOFF_ARGS=--record` also writes the
 figures to `runs/signoff.csv`. `make views` writes the hand-off views.
 
 Tools the project needs, all installed on the build machine: `signoff` (the
