@@ -133,8 +133,9 @@ Findings and weaknesses:
 
 - Hold now has at least 4.4 ps at every corner and mode. The two SLVT clock
   buffers make the registers below them earlier by a few picoseconds; the
-  clock checks of ``signoff`` still pass with the same skew and slew
-  figures.
+  clock checks of ``signoff`` pass, with the same clock skew (68.3 ps),
+  clock-pin slew (48.6 ps at TT) and port-register skew (37.3 ps at SS) as
+  in run 13.
 - The stage reads hold with both corners in one session and one register
   chosen for each port budget; ``signoff`` chooses per corner. The two
   differed by up to 0.9 ps on run 12's block and by 0.6 ps here.
@@ -154,3 +155,17 @@ master, location, orientation, status) and every net (pin count, type,
 guides) from the two databases is the same. The two ``5_1_grt.odb`` files
 are the same size but differ in 1,322 bytes, which lie in the database's
 internal records; what those bytes hold was not traced.
+
+Detailed route repeated
+-----------------------
+
+``make route`` then went on in the same clone from that global route (1 h
+45 min in all; detailed routing 1 h 39 min on 12 threads, peak 40.4 GB).
+Its ``5_2_route.log`` equals run 12's line for line apart from the clone's
+path, run times and memory, with the same violation count after every pass
+and 0 at the end. Its ``5_route.odb`` again differs from run 12's in bytes
+(SHA-1 ``1078f2ae...`` against ``c8aaec7b...``), but the DEF that openroad
+writes from each, 142,394,797 bytes with every component, net, wire and
+via, is the same file. The routed block therefore repeats from the
+committed files in what it holds; the database bytes do not.
+

@@ -137,8 +137,11 @@ Open and weak points (`signoff/pending` is empty):
   `make grt` in the same clone (24 minutes, 8 threads) gave the same log,
   route guides (same SHA-1) and instances, placement, nets and guides as run
   12's, but its database differs from run 12's in 1,322 bytes of internal
-  records that were not traced (run 14). Detailed route has not been run
-  twice.
+  records that were not traced (run 14). Detailed route from it (1 h 45
+  min) gave the same log and, written as DEF, the same components, nets,
+  wires and vias as run 12's; its database bytes differ too. The
+  databases are therefore not bit for bit repeatable after the clock tree,
+  and nothing checks their content against a reference in `make signoff`.
 - Runs 13 and 14 repeated only the repair stage and sign-off on run 12's
   routed database; their changed repair stage has not yet followed a fresh
   detailed route.
