@@ -100,6 +100,10 @@ the clock-to-output at ``lane0_data[0]`` (smallest load and slew) is again
 both layout pictures again, byte for byte the same files as those of run 12
 (the swaps change no wire or placement).
 
+Two more drc draws on this block, ``signoff run signoff/menkib_srt.toml
+--only drc --seed 7`` and ``--seed 11``, each with its own ``--out`` and 3
+threads, passed (1,024 s and 1,006 s), as they had on run 12's block.
+
 Worst paths
 -----------
 

@@ -54,7 +54,7 @@ files of commit a74b37b, unless the row names another run.
 | power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 14, `signoff` power |
 | outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 14 (`make check-floorplan`, `signoff` size) |
 | size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 14 (synthesis of run 11, route of run 12) |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); on run 12's block two more draws, `--seed 7` and `11`, also passed | run 14 (seeds: run 12) |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); two more draws, `--seed 7` and `11`, also pass | run 14 |
 | coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 14 |
 
@@ -127,9 +127,10 @@ Open and weak points (`signoff/pending` is empty):
   a few picoseconds from these figures.
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
   For the block of run 12 three draws passed (the default and seeds 7 and
-  11; for run 10 four), and for run 14's block, which differs from run 12's
-  in its threshold-voltage swaps (496 against 399), the default draw. The draws may
-  overlap, and the deck has not been run on the whole die at once.
+  11; for run 10 four), and the same three for run 14's block, which
+  differs from run 12's in its threshold-voltage swaps (496 against 399).
+  The draws may overlap, and the deck has not been run on the whole die at
+  once.
 - The rebuild of run 12 reused synthesis to clock tree from run 11's
   build. A later `make cts` on a clean clone of commit 7be254f (40 minutes)
   wrote a synthesized netlist, placed database and clock-tree database
@@ -153,8 +154,8 @@ Open and weak points (`signoff/pending` is empty):
 ## Running
 
 The landing checks are `make ci` (what `.ci/run` calls; the last measured run, on a
-clean clone of commit a74b37b with an empty home, passed 6 of 6 in 24 minutes
-while the repair stage and sign-off of run 14 shared the machine). They run the testbench, coverage and mutants through `signoff`, the
+clean clone of commit 3b1eba2 with an empty home, passed 6 of 6 in 22 minutes
+while two drc runs shared the machine). They run the testbench, coverage and mutants through `signoff`, the
 flow through placement, the constraint and floorplan checks (and the
 floorplan check on a damaged copy), and `signoff run --early` on the placed
 database, and end with a line `ci: N passed, N failed`. `make signoff`
