@@ -41,3 +41,13 @@ views: $(FLOW_VARS)
 .PHONY: channel-use
 channel-use:
 	CHANNEL_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/channel_use.tcl
+
+# Worst SRAM paths on sign-off's parasitics (the SRAM's timing view is typical only)
+.PHONY: sram-paths
+SIGNOFF_OUT ?= $(BUILD)/signoff/menkib_srt
+sram-paths: $(FLOW_VARS)
+	for corner in SS FF; do \
+		SRAM_CORNER=$$corner SRAM_ODB=$(ECO_RESULTS)/6_final.odb SRAM_SPEF_DIR=$(SIGNOFF_OUT)/parasitics SRAM_VARS=$(VIEW_VARS) \
+		$(OPENROAD) -no_init -exit -threads 1 -log $(REPORTS)/sram_paths_$$corner.log scripts/sram_paths.tcl || exit 1; \
+	done
+	grep -h "^block\|^sram" $(REPORTS)/sram_paths_SS.log $(REPORTS)/sram_paths_FF.log

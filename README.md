@@ -39,8 +39,8 @@ files of commit a74b37b, unless the row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted) | run 14, `signoff` slack |
-| hold at FF (and SS) | met | +4.4 ps at FF, +5.6 ps at SS, +7.9 ps at TT, in both modes (run 12: +1.1 and +1.6 ps) | run 14, `signoff` slack |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted); into an SRAM +66.2 ps, an estimate | run 14, `signoff` slack; SRAM paths by `make sram-paths` |
+| hold at FF (and SS) | met | +4.4 ps at FF, +5.6 ps at SS, +7.9 ps at TT, in both modes (run 12: +1.1 and +1.6 ps); into an SRAM +5.0 ps at FF, an estimate | run 14, `signoff` slack; SRAM paths by `make sram-paths` |
 | register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns; `crossings` and `constrained` pass | run 14 |
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 14 |
 | port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 37.3 ps at SS (at most 50) | run 14 |
@@ -50,8 +50,8 @@ files of commit a74b37b, unless the row names another run.
 | event span | at most 64 cycles | 64 | same run |
 | throughput | 4 stubs per cycle (one per lane) | 4.000 | same run, `test=workload` |
 | SLVT share | at most 25% | 4.95% (5,430 of 109,639 cells) (`make check-vt`) | run 14 |
-| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS | run 14, `signoff` ir |
-| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW | run 14, `signoff` power |
+| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS (an estimate, with 8.51 mW per SRAM) | run 14, `signoff` ir |
+| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW (an estimate from the SRAM model's Liberty and the 3 mW per SRAM) | run 14, `signoff` power |
 | outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 14 (`make check-floorplan`, `signoff` size) |
 | size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 14 (synthesis of run 11, route of run 12) |
 | DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); two more draws, `--seed 7` and `11`, also pass | run 14 |
@@ -106,6 +106,12 @@ Closed:
   word written on the same edge, which the specification's write stage never
   does, and the read enable stuck at 1 makes that read (run 12).
 
+- A run with the release bars (`signoff run signoff/menkib_srt.toml
+  --release`) on run 14's block, with the files of commit 87c09ba, also gave
+  `SIGNOFF PASS` (28 passed, 24 minutes on 6 cores). Its lock check was not
+  applicable in that clone, which has no locked limits beside it. In the
+  project's own checkout `signoff lock` passes.
+
 Open and weak points (`signoff/pending` is empty):
 
 - The IR drop counts each SRAM at 8.51 mW: `signoff` adds the sign-off
@@ -150,6 +156,38 @@ Open and weak points (`signoff/pending` is empty):
   one detailed route. Any change before detailed routing can bring a new
   routing fault that needs an edit found again from `signoff`'s routing
   check.
+
+## Estimates and what sign-off leaves out
+
+The SRAM model (`models/fakeregfile_128x64.sv` with the kit's Liberty and
+LEF) has one typical timing view and no layout. Its paths are therefore timed
+with 10% derates on the SRAM's own arcs, and every figure on a path into or
+out of an SRAM is an estimate. `make sram-paths` reports the worst of them at
+the slow and the fast corner on the sign-off parasitics. For run 14 it read
++66.2 ps of setup and +5.0 ps of hold into an SRAM (the write data of lane 3's
+pair 1 at the fast corner) and +185.0 ps of hold out of one. The SRAM's power
+is its Liberty's own figure plus the 3 mW of the specification, so the power
+and IR drop figures are estimates too.
+
+The sign-off run of run 14 notes what it did not judge:
+
+- `equiv` and `rtl` compare the netlists with `scan_en` held at 0, and do
+  not compare the 16 `scan_out` ports, which the scan shift simulation
+  covers (`make check-own`).
+- `rtl` is no full proof: 33 of 70,594 compare points (the top bits of the
+  write stages' hold and forward data) rest on 20,000 random cycles.
+- `lvs` traces the GDS's metal and vias to the cells' pins; the kit has no
+  LVS deck, so no device is extracted, and the SRAMs are taken as their LEF
+  pins.
+- `drc` runs the deck on 79 of the die's 392 windows a draw, and does not
+  judge the 17 or 18 rules that stock blocks of the kit also break (63,684
+  markers in the default draw).
+- `crossings` does not search the `shift` mode, which only shifts the scan
+  chains.
+- `power` takes its activity from a simulation without cell delays, so
+  glitch power is left out.
+- `routing` holds nets with a non-default rule to the LEF's spacing, not to
+  that rule's.
 
 ## Running
 
