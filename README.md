@@ -54,7 +54,7 @@ files of commit a74b37b, unless the row names another run.
 | power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW (an estimate from the SRAM model's Liberty and the 3 mW per SRAM) | run 14, `signoff` power |
 | outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 14 (`make check-floorplan`, `signoff` size) |
 | size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 14 (synthesis of run 11, route of run 12) |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); two more draws, `--seed 7` and `11`, also pass | run 14 |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); four more draws, `--seed 3`, `5`, `7` and `11`, also pass | run 14 |
 | coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 14 |
 
@@ -133,10 +133,10 @@ Open and weak points (`signoff/pending` is empty):
   a few picoseconds from these figures.
 - The drc check runs the deck on a sample of 79 of the die's 392 windows.
   For the block of run 12 three draws passed (the default and seeds 7 and
-  11; for run 10 four), and the same three for run 14's block, which
-  differs from run 12's in its threshold-voltage swaps (496 against 399).
-  The draws may overlap, and the deck has not been run on the whole die at
-  once.
+  11; for run 10 four), and five for run 14's block (the default and seeds
+  3, 5, 7 and 11, 15 minutes and 3.9 GB each on 3 cores), which differs
+  from run 12's in its threshold-voltage swaps (496 against 399). The draws
+  may overlap, and the deck has not been run on the whole die at once.
 - The rebuild of run 12 reused synthesis to clock tree from run 11's
   build. A later `make cts` on a clean clone of commit 7be254f (40 minutes)
   wrote a synthesized netlist, placed database and clock-tree database
