@@ -113,7 +113,7 @@ Plan review
        FIFO's head to the slot FIFO beside the root has +16.6 ps. On the
        clean-clone rebuild of run 12 that root path is the worst of the
        block, at +17.0 ps (lane 2's odd root input FIFO to its slot FIFO's
-       clock gate), and it stays so after the repair stage of run 14.
+       clock gate), and it stays so after the repair stage of runs 14 and 15.
 
 Second review
 -------------

@@ -47,8 +47,8 @@ count from the mean clock arrival at the block's registers, so the chip's
 clock must arrive at the block's clock pin with the latency that its own
 timing assumes for the channel.
 
-In the signed-off block (run 14) the mean clock arrival at the port
-registers, from the ``clk`` pin, is 308 ps at the slow corner, 228 ps at the
+In the signed-off block (run 15, the same as run 14) the mean clock arrival
+at the port registers, from the ``clk`` pin, is 308 ps at the slow corner, 228 ps at the
 typical and 185 ps at the fast one, and those registers lie within 37 ps of
 it. The block keeps thin margins: +17.0 ps of setup slack and +4.4 ps of hold
 slack at the fast corner, on the path from ``link0_data[36]`` to its link
@@ -56,6 +56,12 @@ register (+5.6 ps at the slow corner, from ``scan_in[1]``). Both worst hold
 paths start at input ports and so depend on the input delays above. A chip
 that times the block flat rather than from its views should expect hold there
 a few picoseconds from that figure.
+
+The SRAM model has only a typical timing view, so the paths into and out of
+the SRAMs are timed with 10% derates on its arcs and their slacks are
+estimates. The thinnest is hold into an SRAM's write data, +5.0 ps at the
+fast corner (``make sram-paths``). Setup into an SRAM has +66.2 ps at the
+slow corner.
 
 Clocks, resets and modes
 ------------------------

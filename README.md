@@ -11,52 +11,51 @@ project's own Tcl.
 
 ![placed block: lanes 0 to 3 in green, yellow, cyan and pink under their SRAMs, link units in orange along the south edge](doc/images/menkib_srt_placed.png)
 
-![routed block of runs 12 to 14: signal wires on M2 to M7, the sixteen SRAMs along the north edge](doc/images/menkib_srt_routed.png)
+![routed block of runs 12 to 15: signal wires on M2 to M7, the sixteen SRAMs along the north edge](doc/images/menkib_srt_routed.png)
 
 Both pictures show the block of run 12: its placed database and its repaired
-routed database. Drawn again from run 14's databases (`make images`), they
-came out byte for byte the same, since the repair stage changes no wire or
-placement.
+routed database. Drawn again from the databases of runs 14 and 15 (`make
+images`), they came out byte for byte the same, since run 15 placed and
+routed the same block and the repair stage changes no wire or placement.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 
-**The block is signed off: `SIGNOFF PASS` (run 14).** `make signoff` on a
-clean clone rebuilt it from the frozen RTL to GDS in run 12: synthesis,
-placement, clock tree, global route (with a slew repair 25% under the limit),
-detailed route, and the repair stage on the routed block (`make eco`:
-threshold-voltage swaps and added M8 and M9 supply straps, no route edit).
-Runs 13 and 14 changed the repair stage only, and ran `make signoff` again
-from that stage on run 12's routed database. In run 14 `signoff run
-signoff/menkib_srt.toml` passed whole, in both modes at every corner, with
-`signoff/pending` empty, and the project's own checks passed. Synthesis to
-clock tree came from the clean-clone build of run 11, whose stages read the
-same files (run 12 says how). The figures below come from run 14, on the flow
-files of commit a74b37b, unless the row names another run.
+**The block is signed off: `SIGNOFF PASS` (run 15).** One `make signoff`
+on a clean clone of commit 87c09ba rebuilt it from the frozen RTL to GDS in
+3 h 22 min: synthesis, placement, clock tree, global route (with a slew
+repair 25% under the limit), detailed route, and the repair stage on the
+routed block (`make eco`: threshold-voltage swaps and added M8 and M9 supply
+straps, no route edit). `signoff run signoff/menkib_srt.toml` then passed
+whole, in both modes at every corner, with `signoff/pending` empty, and the
+project's own checks passed. Every sign-off figure, the routed block's
+content and the hand-off views equal those of run 14, which had built the
+same block in pieces (run 15 gives the comparison). The figures below come
+from run 15 unless the row names another run.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted); into an SRAM +66.2 ps, an estimate | run 14, `signoff` slack; SRAM paths by `make sram-paths` |
-| hold at FF (and SS) | met | +4.4 ps at FF, +5.6 ps at SS, +7.9 ps at TT, in both modes (run 12: +1.1 and +1.6 ps); into an SRAM +5.0 ps at FF, an estimate | run 14, `signoff` slack; SRAM paths by `make sram-paths` |
-| register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns; `crossings` and `constrained` pass | run 14 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 14 |
-| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 37.3 ps at SS (at most 50) | run 14 |
-| slew | 320 ps | worst 285 ps (FF), 0 pins over; 110 pins over after the swaps in run 11, before the slew margin | run 14, `signoff` electrical |
-| clock-pin slew | 60 ps | 48.6 ps at TT | run 14, `signoff` clocks |
-| latency, first stub | at most 76 cycles | 70 cycles in every run | bench, run 14 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack, 0 endpoints missing (extracted); into an SRAM +66.2 ps, an estimate | run 15, `signoff` slack; SRAM paths by `make sram-paths` |
+| hold at FF (and SS) | met | +4.4 ps at FF, +5.6 ps at SS, +7.9 ps at TT, in both modes (run 12: +1.1 and +1.6 ps); into an SRAM +5.0 ps at FF, an estimate | run 15, `signoff` slack; SRAM paths by `make sram-paths` |
+| register clock | 100 MHz, asynchronous | constrained as such; crossings bounded to 1 ns; `crossings` and `constrained` pass | run 15 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 15 |
+| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | in the SDC, from the mean clock arrival; `sdc`, `constrained` and `clocks` pass; port-register skew 37.3 ps at SS (at most 50) | run 15 |
+| slew | 320 ps | worst 285 ps (FF), 0 pins over; 110 pins over after the swaps in run 11, before the slew margin | run 15, `signoff` electrical |
+| clock-pin slew | 60 ps | 48.6 ps at TT | run 15, `signoff` clocks |
+| latency, first stub | at most 76 cycles | 70 cycles in every run | bench, run 15 |
 | event span | at most 64 cycles | 64 | same run |
 | throughput | 4 stubs per cycle (one per lane) | 4.000 | same run, `test=workload` |
-| SLVT share | at most 25% | 4.95% (5,430 of 109,639 cells) (`make check-vt`) | run 14 |
-| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS (an estimate, with 8.51 mW per SRAM) | run 14, `signoff` ir |
-| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW (an estimate from the SRAM model's Liberty and the 3 mW per SRAM) | run 14, `signoff` power |
-| outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 14 (`make check-floorplan`, `signoff` size) |
-| size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 14 (synthesis of run 11, route of run 12) |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); four more draws, `--seed 3`, `5`, `7` and `11`, also pass | run 14 |
-| coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 14 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 14 |
+| SLVT share | at most 25% | 4.95% (5,430 of 109,639 cells) (`make check-vt`) | run 15 |
+| static IR drop | at most 3% per rail | 2.12% on VDD, 1.47% on VSS (an estimate, with 8.51 mW per SRAM) | run 15, `signoff` ir |
+| power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW (an estimate from the SRAM model's Liberty and the 3 mW per SRAM) | run 15, `signoff` power |
+| outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 15 (`make check-floorplan`, `signoff` size) |
+| size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 15 |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); four more draws, `--seed 3`, `5`, `7` and `11`, also pass | run 15 |
+| coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 15 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 15 |
 
 ## Status
 
@@ -72,20 +71,19 @@ Closed:
   (runs 05 and 06; in run 12 +3.6 ps of setup at the slow corner after the
   slew repair).
 - Detailed route with no router violation, fill and GDS (runs 08 and 12).
-- The repair stage on the routed block (`make eco`, runs 09, 10, 12, 13 and
-  14) and the whole sign-off of its result: `SIGNOFF PASS` with 27 checks
-  passed (runs 12, 13 and 14; run 10 passed on the block built stage by
+- The repair stage on the routed block (`make eco`, runs 09, 10 and 12 to
+  15) and the whole sign-off of its result: `SIGNOFF PASS` with 27 checks
+  passed (runs 12 to 15; run 10 passed on the block built stage by
   stage). The stage reads the committed SDC again on the routed block, so
   that the port budgets count from registers chosen on extracted parasitics
   as `signoff` chooses them (run 13), and repairs hold to its 5 ps margin at
   both corners, with SLVT clock buffers where no data-path cell is left to
   slow (run 14).
-- The full rebuild: `make signoff` on a clean clone (run 12) built the block
-  to GDS, ran `signoff` whole and the project's own checks. Synthesis to
-  clock tree were reused from run 11's clean-clone build, which read the same
-  files; detailed routing takes 1 h 51 min on 12 threads, with a peak of
-  40.5 GB.
-- Hand-off views from the block of run 14 (`make views`, 3 minutes, into
+- The full rebuild: one `make signoff` on a clean clone of commit 87c09ba
+  (run 15, 3 h 22 min) built the block to GDS with nothing reused, ran
+  `signoff` whole and the project's own checks. Detailed routing took 1 h
+  34 min on 12 threads, with a peak of 41.2 GB.
+- Hand-off views from the block of run 15 (`make views`, 3 minutes, into
   `build/views`, not committed): GDS, abstract LEF, netlist, SDC, pin order,
   and SPEF and Liberty for the slow and the fast corner, each corner in an
   openroad session of its own. The fast view's clock-to-output at
@@ -93,9 +91,9 @@ Closed:
   slew).
 - The bus plan `doc/bus_plan.rst`, generated from the routed database of run
   12 by `scripts/bus_plan.tcl`; `make signoff` fails when it differs, and it
-  matched run 14's routed database.
+  matched the routed databases of runs 14 and 15.
 - The scan shift, four-state, SLVT and bus plan checks pass on the block of
-  run 14, and each fails on its bad case (`make check-own`, `make
+  run 15, and each fails on its bad case (`make check-own`, `make
   check-own-bad`).
 - RTL freeze: the RTL is frozen at commit 2cd255c, and the block of run 12
   was synthesized from it. The one change after the first full RTL (commit
@@ -105,7 +103,6 @@ Closed:
 - Every mutant of the draw is caught: the SRAM model now fails a read of the
   word written on the same edge, which the specification's write stage never
   does, and the read enable stuck at 1 makes that read (run 12).
-
 - A run with the release bars (`signoff run signoff/menkib_srt.toml
   --release`) on run 14's block, with the files of commit 87c09ba, also gave
   `SIGNOFF PASS` (28 passed, 24 minutes on 6 cores). Its lock check was not
@@ -137,21 +134,14 @@ Open and weak points (`signoff/pending` is empty):
   3, 5, 7 and 11, 15 minutes and 3.9 GB each on 3 cores), which differs
   from run 12's in its threshold-voltage swaps (496 against 399). The draws
   may overlap, and the deck has not been run on the whole die at once.
-- The rebuild of run 12 reused synthesis to clock tree from run 11's
-  build. A later `make cts` on a clean clone of commit 7be254f (40 minutes)
-  wrote a synthesized netlist, placed database and clock-tree database
-  identical to run 11's (same SHA-1), so those stages repeat exactly. A
-  `make grt` in the same clone (24 minutes, 8 threads) gave the same log,
-  route guides (same SHA-1) and instances, placement, nets and guides as run
-  12's, but its database differs from run 12's in 1,322 bytes of internal
-  records that were not traced (run 14). Detailed route from it (1 h 45
-  min) gave the same log and, written as DEF, the same components, nets,
-  wires and vias as run 12's; its database bytes differ too. The
-  databases are therefore not bit for bit repeatable after the clock tree,
-  and nothing checks their content against a reference in `make signoff`.
-- Runs 13 and 14 repeated only the repair stage and sign-off on run 12's
-  routed database; their changed repair stage has not yet followed a fresh
-  detailed route.
+- The databases are not bit for bit repeatable after the clock tree. In run
+  15 the synthesized netlist, placed and clock-tree databases and the route
+  guides had the same SHA-1 as in runs 11 and 12, the routed block written
+  as DEF was the same file as run 12's, and the final GDS had the same cells
+  and shapes as run 14's (`strmcmp`), but the `.odb` files from global route
+  on and the GDS differ in bytes (run 14 found 1,322 such bytes in the
+  global-route database, which were not traced). Nothing in `make signoff`
+  checks the content against a reference.
 - The repair stage's route edits (`flow/eco_route.txt`, empty now) belong to
   one detailed route. Any change before detailed routing can bring a new
   routing fault that needs an edit found again from `signoff`'s routing
@@ -163,13 +153,13 @@ The SRAM model (`models/fakeregfile_128x64.sv` with the kit's Liberty and
 LEF) has one typical timing view and no layout. Its paths are therefore timed
 with 10% derates on the SRAM's own arcs, and every figure on a path into or
 out of an SRAM is an estimate. `make sram-paths` reports the worst of them at
-the slow and the fast corner on the sign-off parasitics. For run 14 it read
+the slow and the fast corner on the sign-off parasitics. For runs 14 and 15 it read
 +66.2 ps of setup and +5.0 ps of hold into an SRAM (the write data of lane 3's
 pair 1 at the fast corner) and +185.0 ps of hold out of one. The SRAM's power
 is its Liberty's own figure plus the 3 mW of the specification, so the power
 and IR drop figures are estimates too.
 
-The sign-off run of run 14 notes what it did not judge:
+The sign-off runs of runs 14 and 15 note what they did not judge:
 
 - `equiv` and `rtl` compare the netlists with `scan_en` held at 0, and do
   not compare the 16 `scan_out` ports, which the scan shift simulation
@@ -199,10 +189,10 @@ floorplan check on a damaged copy), and `signoff run --early` on the placed
 database, and end with a line `ci: N passed, N failed`. `make signoff`
 rebuilds the block from a clean checkout to GDS and runs the whole sign-off
 and the project's own checks (`make check-own`, `make check-own-bad`); in
-run 12 it took 3 h 24 min from global route on (detailed routing 1 h 51 min
-on 12 threads, peak 40.5 GB), synthesis to clock tree took about 40
-minutes in run 11, and from the repair stage on it took 50 minutes in run
-14. `make signoff SIGNOFF_ARGS=--record` also writes the
+run 15 it took 3 h 22 min from a clean clone with `SIGNOFF_CORES=12`
+(synthesis to clock tree 28 minutes, global route 18, detailed routing 1 h
+34 min on 12 threads with a peak of 41.2 GB, the repair stage and GDS 23
+minutes, `signoff` 31 and the own checks 7). `make signoff SIGNOFF_ARGS=--record` also writes the
 figures to `runs/signoff.csv`. `make views` writes the hand-off views.
 
 Tools the project needs, all installed on the build machine: `signoff` (the
