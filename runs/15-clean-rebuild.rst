@@ -72,8 +72,9 @@ Comparison with runs 12 and 14
   bytes from the earlier runs' (``5_route.odb``: ``783a138a...`` here,
   ``c8aaec7b...`` in run 12).
 
-Two drc draws on this block, ``--seed 13`` and ``--seed 17``, ran afterwards
-with their own ``--out`` (see the README for their result).
+Two more drc draws on this block, ``signoff run signoff/menkib_srt.toml
+--only drc --seed 13`` and ``--seed 17``, each with its own ``--out`` and 3
+threads, passed (1,210 s and 1,213 s, run side by side).
 
 What this closes
 ----------------

@@ -53,7 +53,7 @@ from run 15 unless the row names another run.
 | power at the workload | (no limit) | 157.5 mW at TT, of which the sixteen SRAMs take 136.2 mW (an estimate from the SRAM model's Liberty and the 3 mW per SRAM) | run 15, `signoff` power |
 | outline | 2:1, long edge south, 52% at the start | 279.72 x 139.86 um die, 52.4% at the start of placement, 57.5% routed | run 15 (`make check-floorplan`, `signoff` size) |
 | size | about 50,000 cells (estimate) | 92,518 after synthesis, 109,639 routed | run 15 |
-| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); four more draws, `--seed 3`, `5`, `7` and `11`, also pass | run 15 |
+| DRC, LVS | clean | pass (`signoff` drc runs the deck on 79 of the die's 392 windows); `--seed 13` and `17` also pass, and on run 14's block (the same layout) seeds 3, 5, 7 and 11 | run 15; run 14 |
 | coverage | 90% lines and branches | 97.7% lines, 97.4% branches | run 15 |
 | mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | run 15 |
 
@@ -132,8 +132,10 @@ Open and weak points (`signoff/pending` is empty):
   For the block of run 12 three draws passed (the default and seeds 7 and
   11; for run 10 four), and five for run 14's block (the default and seeds
   3, 5, 7 and 11, 15 minutes and 3.9 GB each on 3 cores), which differs
-  from run 12's in its threshold-voltage swaps (496 against 399). The draws
-  may overlap, and the deck has not been run on the whole die at once.
+  from run 12's in its threshold-voltage swaps (496 against 399). On run
+  15's block, whose GDS has the same shapes as run 14's, the default draw
+  and seeds 13 and 17 passed. The draws may overlap, and the deck has not
+  been run on the whole die at once.
 - The databases are not bit for bit repeatable after the clock tree. In run
   15 the synthesized netlist, placed and clock-tree databases and the route
   guides had the same SHA-1 as in runs 11 and 12, the routed block written
