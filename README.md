@@ -184,8 +184,9 @@ The sign-off runs of runs 14 and 15 note what they did not judge:
 ## Running
 
 The landing checks are `make ci` (what `.ci/run` calls; the last measured run, on a
-clean clone of commit 3b1eba2 with an empty home, passed 6 of 6 in 22 minutes
-while two drc runs shared the machine). They run the testbench, coverage and mutants through `signoff`, the
+clean clone of commit f5e3e92 with an empty home, passed 6 of 6 in 29 minutes,
+over the 20-minute aim; most of it is synthesis and placement of the full
+block). They run the testbench, coverage and mutants through `signoff`, the
 flow through placement, the constraint and floorplan checks (and the
 floorplan check on a damaged copy), and `signoff run --early` on the placed
 database, and end with a line `ci: N passed, N failed`. `make signoff`
