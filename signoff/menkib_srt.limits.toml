@@ -76,3 +76,10 @@ max = 64
 [[goal]]
 figure = "bench_stubs_per_cycle"
 min = 4.0
+
+# Outline, fixed at RTL freeze: the 2:1 die (279.72 x 139.86 um) that 52% starting utilization gives.
+
+[[goal]]
+figure = "die_area_um2"
+min = 39121
+max = 39122
