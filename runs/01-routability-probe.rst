@@ -2,7 +2,7 @@ Routability of the first placement
 ==================================
 
 The first placement of the full netlist (databases in
-``/var/cache/menkib/flow-dev/real``) ended global placement short of the
+the development build's ``build/``) ended global placement short of the
 placer's routability target::
 
     [INFO GPL-0047] Routability iteration weighted routing congestion: 1.1529

@@ -5,7 +5,7 @@ The flow constraints carried a multicycle path of 10 cycles from ``scan_en``.
 Nothing proved it and no testbench assertion covered it, so we removed it and
 gave ``scan_en`` a plain input delay at the mean clock arrival, 400 ps like
 the scan inputs. Synthesis, floorplan and placement then ran again in
-``/var/cache/menkib/flow-dev/route`` (``place_attempt1.odb``).
+the development build (``build/place_attempt1.odb``).
 
 Placement buffers the enable for slew and load only, so the new worst path is
 the enable itself, through six buffers to a run-head flop::

@@ -33,4 +33,4 @@ hold repair                         stopped, -69.5 ps
 
 The next try (run 04) takes each SRAM clock from the branch that feeds its own
 write-stage clock gate. Databases were not kept. The log is
-``/var/cache/menkib/flow-dev/route/cts_attempt1.log``.
+``build/cts_attempt1.log`` of the development build.

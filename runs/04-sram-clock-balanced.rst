@@ -47,5 +47,5 @@ design area              22,389 um2 (60%)
 cells                    122,154
 =======================  ==============
 
-Database: ``/var/cache/menkib/flow-dev/route/cts_attempt2.odb``, log
+Database: ``build/cts_attempt2.odb`` of the development build, log
 ``cts_attempt2.log`` beside it.

@@ -3,7 +3,7 @@ Clock tree and repair
 
 This run went through synthesis again with the final flow constraints
 (``scan_en`` at 200 ps) and built the tree with the hold margin at 5 ps.
-Databases are in ``/var/cache/menkib/flow-dev/route``, the tree in
+Databases are in the development build's ``build/``, the tree in
 ``4_cts.odb``. Placement at ideal clocks ended at -10.7 ps, on the fanout of
 the core reset synchronizer.
 

@@ -37,4 +37,4 @@ overflow                   not routed      0
 =========================  ==============  ====================
 
 The stage took 17 minutes, 6 of them in timing repair. Detailed routing
-started from ``5_1_grt.odb`` in ``/var/cache/menkib/flow-dev/route``.
+started from ``5_1_grt.odb`` in the development build's ``build/``.

@@ -2,7 +2,7 @@ Detailed route, first attempt
 =============================
 
 Detailed routing started from the global route of run 06
-(``/var/cache/menkib/flow-dev/route``, ``5_1_grt.odb``) with 8 threads. Pin
+(``5_1_grt.odb`` in the development build) with 8 threads. Pin
 access took 7 minutes. The first of the router's optimization iterations took
 37 minutes and ended with 38,128 markers, most of them on M2 and M3 and most
 of the kind that later iterations usually clear::

@@ -2,7 +2,7 @@ Detailed route, finish and the first whole sign-off
 ====================================================
 
 Detailed routing ran again from the global route of run 06
-(``/var/cache/menkib/flow-dev/route``, ``5_1_grt.odb``), this time to the end
+(``5_1_grt.odb`` in the development build), this time to the end
 and on 12 threads instead of 8. The markers after each iteration were the same
 as in run 07 for the first two, and the router was clean after the ninth::
 

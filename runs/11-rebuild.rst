@@ -2,7 +2,7 @@ Rebuild from a clean clone (stopped at the route edit)
 ======================================================
 
 ``make signoff`` ran on a clean clone of commit 6b20bac, with its own build
-folder (``/var/cache/menkib/rebuild-6b20bac``), to see whether the committed
+folder (``build/`` inside the clone), to see whether the committed
 flow and the frozen RTL rebuild the signed-off block. It stopped in the repair
 stage, by design, after 3 h 10 min.
 

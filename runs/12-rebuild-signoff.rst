@@ -54,7 +54,7 @@ Build
 -----
 
 ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` ran on a clean clone
-of commit e6cee09 (``/var/cache/menkib/rebuild-r12``). Synthesis to clock
+of commit e6cee09 (``build/`` inside the clone). Synthesis to clock
 tree were taken from run 11's build, itself a clean clone of 6b20bac, since
 no file that those stages read changed between the two commits; their
 databases were copied, and make started at global route. Before the repair

@@ -56,7 +56,7 @@ Build
 -----
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit 5e08b60
-(``/var/cache/menkib/rebuild-r13``), with run 12's flow results copied in.
+(``build/`` inside the clone), with run 12's flow results copied in.
 The clone's files were given a date before the copied results, and the
 repair stage's script a later one, so that make started at the repair stage;
 the flow files before it are those of run 12. The first attempt, without the

@@ -58,7 +58,7 @@ Build
 -----
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit a74b37b
-(``/var/cache/menkib/rebuild-r14``), with run 13's flow results copied in and
+(``build/`` inside the clone), with run 13's flow results copied in and
 the clone's files dated before them, so that make started at the repair
 stage on run 12's routed database (as in run 13). The repair stage::
 

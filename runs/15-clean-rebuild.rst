@@ -11,7 +11,7 @@ Build
 -----
 
 ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``, then ``make views``
-and ``make images``, in ``/var/cache/menkib/rebuild-r15`` with an empty
+and ``make images``, in a clone with an empty
 ``build/`` (8 threads up to global route, 12 for detailed routing and after).
 
 =======================  ============  ==================================

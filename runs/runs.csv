@@ -1,17 +1,17 @@
 run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
-00-first-synthesis,2026-12-24,synthesis,,,,,,17616,92392,/var/cache/menkib/flow-dev/real
-01-routability-probe,2026-12-24,placement and global route probe,2.4,0,,0,,19616,92628,/var/cache/menkib/flow-dev/real
-02-scan-enable,2026-12-24,placement,-43.4,-2609,,,,19640,92779,/var/cache/menkib/flow-dev/route/place_attempt1.odb
+00-first-synthesis,2026-12-24,synthesis,,,,,,17616,92392,build/flow/results/asap7/menkib_srt/base/1_2_yosys.v (run 00)
+01-routability-probe,2026-12-24,placement and global route probe,2.4,0,,0,,19616,92628,build/flow/results/asap7/menkib_srt/base/3_place.odb (run 01)
+02-scan-enable,2026-12-24,placement,-43.4,-2609,,,,19640,92779,build/place_attempt1.odb (run 02)
 03-sram-clock-first,2026-12-24,clock tree (stopped in hold repair),-27.2,-1480,-69.5,,,,,not kept
-04-sram-clock-balanced,2026-12-24,clock tree,-26.7,-1521,-30.9,,,22389,122154,/var/cache/menkib/flow-dev/route/cts_attempt2.odb
-05-clock-tree,2026-12-24,clock tree,-7.9,-24.4,4.7,,,21383,108330,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/4_cts.odb
-06-global-route,2026-12-24,global route,0.7,0,4.7,0,,21440,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/5_1_grt.odb
-07-detailed-route,2026-12-24,detailed route (stopped at iteration 2),,,,0,4323 after iteration 1,,109086,/var/cache/menkib/flow-dev/route
-08-detailed-route,2026-12-24,detailed route and whole sign-off,-3.1,-3.1,-3.6,0,0 router; 1 signoff routing fault,16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/base/6_final.odb
-09-eco,2026-12-24,repair by Vt swaps and straps; sign-off stopped after drc failed,9.6,0,2.8,0,GDS lost 26 segments,,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
-10-eco-signoff,2026-12-24,repair stage with route edit; whole sign-off PASS,10.1,0,2.7,0,0 (signoff drc and routing pass),16779,109086,/var/cache/menkib/flow-dev/route/flow/results/asap7/menkib_srt/eco
-11-rebuild,2026-12-24,clean-clone rebuild of 6b20bac; stopped at the route edit,14.8,0,-2.3 (slow),0,not run,,,/var/cache/menkib/rebuild-6b20bac/build/flow/results/asap7/menkib_srt
-12-rebuild-signoff,2026-12-25,clean-clone make signoff with slew margin; whole sign-off PASS,17.0,0,1.1,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r12/build/flow/results/asap7/menkib_srt/eco
-13-eco-port-budgets,2026-12-25,repair stage reads the committed SDC on the routed block (run 12 route); whole sign-off PASS,17.0,0,1.6,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r13/build/flow/results/asap7/menkib_srt/eco
-14-eco-hold-margin,2026-12-25,repair stage to its hold margin with SLVT clock buffers (run 12 route); whole sign-off PASS,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r14/build/flow/results/asap7/menkib_srt/eco
-15-clean-rebuild,2026-12-25,one make signoff on a clean clone of 87c09ba; whole sign-off PASS; same content as run 14,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,/var/cache/menkib/rebuild-r15/build/flow/results/asap7/menkib_srt/eco
+04-sram-clock-balanced,2026-12-24,clock tree,-26.7,-1521,-30.9,,,22389,122154,build/cts_attempt2.odb (run 04)
+05-clock-tree,2026-12-24,clock tree,-7.9,-24.4,4.7,,,21383,108330,build/flow/results/asap7/menkib_srt/base/4_cts.odb (run 05)
+06-global-route,2026-12-24,global route,0.7,0,4.7,0,,21440,109086,build/flow/results/asap7/menkib_srt/base/5_1_grt.odb (run 06)
+07-detailed-route,2026-12-24,detailed route (stopped at iteration 2),,,,0,4323 after iteration 1,,109086,none (stopped before the route was written)
+08-detailed-route,2026-12-24,detailed route and whole sign-off,-3.1,-3.1,-3.6,0,0 router; 1 signoff routing fault,16779,109086,build/flow/results/asap7/menkib_srt/base/6_final.odb (run 08)
+09-eco,2026-12-24,repair by Vt swaps and straps; sign-off stopped after drc failed,9.6,0,2.8,0,GDS lost 26 segments,,109086,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 09)
+10-eco-signoff,2026-12-24,repair stage with route edit; whole sign-off PASS,10.1,0,2.7,0,0 (signoff drc and routing pass),16779,109086,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 10)
+11-rebuild,2026-12-24,clean-clone rebuild of 6b20bac; stopped at the route edit,14.8,0,-2.3 (slow),0,not run,,,build/flow/results/asap7/menkib_srt/base/5_1_grt.odb (run 11)
+12-rebuild-signoff,2026-12-25,clean-clone make signoff with slew margin; whole sign-off PASS,17.0,0,1.1,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 12)
+13-eco-port-budgets,2026-12-25,repair stage reads the committed SDC on the routed block (run 12 route); whole sign-off PASS,17.0,0,1.6,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 13)
+14-eco-hold-margin,2026-12-25,repair stage to its hold margin with SLVT clock buffers (run 12 route); whole sign-off PASS,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 14)
+15-clean-rebuild,2026-12-25,one make signoff on a clean clone of 87c09ba; whole sign-off PASS; same content as run 14,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 15)
