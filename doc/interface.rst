@@ -2,9 +2,9 @@ Menkib-SRT interface
 ====================
 
 This is what is seen at the ports and registers of Menkib-SRT. The internal
-design is in the specification (doc/specification.rst). Cycles are core clock
-(``clk``) cycles unless stated, and cycle 0 of an event is the cycle in which
-its accepted ``evt_sync`` is high at the pins.
+design is in the specification. Cycles are core clock (``clk``) cycles unless
+stated, and cycle 0 of an event is the cycle in which its accepted
+``evt_sync`` is high at the pins.
 
 Ports
 -----
@@ -95,14 +95,15 @@ Lanes
 
 For each accepted event, lane k raises ``sof`` in cycle 70 and sends the
 event's stubs of sub-sector k (local phi bits 15:14 equal to k) in ascending
-key order in consecutive cycles from cycle 70, at most ``TRUNC_LIMIT[k]``
-latched when the window starts (larger than 64 acts as 64). In cycle 70 ``valid`` is low
-when no stub is sent. ``data`` is zero whenever ``valid`` is low, and
-``valid`` and ``sof`` are low in every cycle that is not described here.
+key order in consecutive cycles from cycle 70, at most as many as the lane's
+truncation limit for the event (see Register map and When requests meet). In
+cycle 70 ``valid`` is low when no stub is sent. ``data`` is zero whenever
+``valid`` is low, and ``valid`` and ``sof`` are low in every cycle that is not
+described here.
 
 Bits 63:48 of a lane stub hold the sector-local phi, ``phi - PHI_OFFSET[i]``
-modulo 2^16 with the offset of the stub's link i latched when the window starts. Bits 47:0
-are the link's bits.
+modulo 2^16 with the offset of the stub's link i that applies to the event
+(see When requests meet). Bits 47:0 are the link's bits.
 
 Order of equal keys: the lower-numbered link first, and within a link arrival
 order. Order when a link breaks its key order: the output is the merge of the
@@ -142,7 +143,7 @@ Addresses are word addresses. Reset values apply after a core reset.
 address  name                 bits  type   reset        function
 =======  ===================  ====  =====  ===========  =========================================
 0x00-07  PHI_OFFSET[i]        15:0  RW     0            link i's phi offset
-0x08-0B  TRUNC_LIMIT[k]       6:0   RW     64           lane k's stubs per event (above 64 as 64)
+0x08-0B  TRUNC_LIMIT[k]       6:0   RW     64           lane k's stubs per event (65 to 127 as 64)
 0x10-13  DROP_COUNT[k]        31:0  RC     0            stubs lane k did not send, saturating
 0x14     EVENT_COUNT          31:0  RC     0            accepted ``evt_sync`` pulses, wrapping
 0x15     SYNC_ERROR_COUNT     31:0  RC     0            rejected ``evt_sync`` pulses, saturating
@@ -159,9 +160,15 @@ the link flags within 4 cycles of the word at the pins, ``EVENT_COUNT`` and
 ``SYNC_ERROR_COUNT`` within 4 cycles of ``evt_sync``, ``TAG_MISMATCH`` by
 cycle 69 of the event, and ``DROP_COUNT`` by cycle 135 of the event.
 
-RW registers read back what was written, with unused bits as 0. RC counters
-are cleared by any write, whatever the data. W1C flags are cleared bit by bit
-by writing 1. Unused bits read as 0.
+RW registers keep the bits given in the map and ignore the other bits of
+``reg_wdata``. RC counters are cleared by any write, whatever the data. W1C
+flags are cleared bit by bit by writing 1. Unused bits read as 0.
+
+``TRUNC_LIMIT`` keeps bits 6:0 of a write, so it holds 0 to 127. A write of
+0x80 reads back 0, and a write of 0xFF reads back 0x7F. The lane uses a limit
+from 65 to 127 as 64. With a limit of 0 the lane sends no stub for the event.
+It still raises ``sof`` in cycle 70, with ``valid`` low, and every stub of the
+event in its sub-sector is added to ``DROP_COUNT``. No flag is set.
 
 The tag reference is the tag of the lowest-numbered link that had an accepted
 word in the window. A link's tag is the tag of its first accepted word in the
@@ -180,8 +187,8 @@ core reset during a transfer           the access is performed again after the r
                                        (harmless: no read has a side effect)
 register-port reset during a transfer  ``reg_ack`` goes low and ``reg_req`` is ignored;
                                        a write the core already took stays written
-PHI_OFFSET or TRUNC_LIMIT written      takes effect from the next window; see below for
-during traffic                         a write at the window start
+PHI_OFFSET or TRUNC_LIMIT written      applies from the first event whose latch cycle
+during traffic                         comes after the write (see below)
 counter increment and clear in one     the counter holds that cycle's increment
 cycle
 flag set and W1C clear in one cycle    the flag stays set
@@ -193,26 +200,36 @@ one cycle                              the held word (specification, Write stage
 stubs with equal keys                  lower link first, then arrival order
 =====================================  ================================================
 
-The core takes a write a few ``clk`` cycles after the host raises
-``reg_req``. ``PHI_OFFSET`` is latched in event cycle 1 and ``TRUNC_LIMIT`` in
-event cycle 2. A write that the core takes before the latch cycle of an event
-applies to that event, and one taken in or after it applies from the next
-event.
+The core takes a register access in one ``clk`` cycle, and a written register
+holds its new value from the next cycle. ``PHI_OFFSET`` is latched in event
+cycle 1 and ``TRUNC_LIMIT`` in event cycle 2, and the latched values hold for
+the whole event. A write that the core takes before the latch cycle of an
+event applies to that event, and one taken in or after the latch cycle applies
+from the next event. For example, a ``TRUNC_LIMIT`` write taken in event cycle
+1 limits that event, and one taken in event cycle 2 limits only the next one.
+
+The cycle in which the core takes an access follows from the handshake. The
+port samples ``reg_req`` on a rising edge of ``reg_clk`` and, once the
+previous transfer has returned, passes the request to the core on the next
+rising edge. The request crosses a two-flop synchronizer, so the core takes the
+access in the ``clk`` cycle that starts on the second rising edge of ``clk``
+after that. At the functional clock frequencies ``reg_ack`` then rises on the
+third rising edge of ``reg_clk`` after the request was passed to the core.
 
 Resets
 ------
 
-========  ==================  ===============================================================
-reset     minimum length      effect while active and after
-========  ==================  ===============================================================
-rst_n     40 clk cycles       link words and ``evt_sync`` are ignored, lanes drive 0, every
-                              register returns to its reset value, a register request waits
-                              unacknowledged; events in flight are lost
-reg_rst_n 4 reg_clk cycles    ``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored;
-                              the core's registers and traffic are not affected
-both      the longer of the   as each alone; the port takes requests once both are released
-          two
-========  ==================  ===============================================================
+=========  ==================  ===============================================================
+reset      minimum length      effect while active and after
+=========  ==================  ===============================================================
+rst_n      40 clk cycles       link words and ``evt_sync`` are ignored, lanes drive 0, every
+                               register returns to its reset value, a register request waits
+                               unacknowledged; events in flight are lost
+reg_rst_n  4 reg_clk cycles    ``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored;
+                               the core's registers and traffic are not affected
+both       the longer of the   as each alone; the port takes requests once both are released
+           two
+=========  ==================  ===============================================================
 
 Each reset is synchronized by two flip-flops in its own domain, so the logic
 enters reset on the second rising edge of its clock at which the reset input

@@ -9,9 +9,9 @@ tree of two-way merge nodes, and sends each sub-sector on its own output lane.
 It is one flat ASAP7 block at 1.0 GHz, and the chip carries four copies.
 
 This document is the plan made exact. Ports, registers and what is seen at
-them are in the interface specification (doc/interface.rst). Cycle numbers
-below count core clock cycles from the cycle in which ``evt_sync`` is high at
-the pins (cycle 0 of the event).
+them are in the interface specification. Cycle numbers below count core clock
+cycles from the cycle in which ``evt_sync`` is high at the pins (cycle 0 of
+the event).
 
 Stub format and sort key
 ------------------------
@@ -25,11 +25,11 @@ bits       content
 =========  ==========================================================
 
 The link unit replaces phi with the local phi, ``phi - offset`` modulo 2^16,
-where ``offset`` is the link's ``PHI_OFFSET`` register as latched at the start
-of the window. The sort key is the 28-bit value ``{~r, local phi}``, and stubs
-leave in ascending key order: descending radius (ascending inverse radius),
-then ascending local phi. The sub-sector, and so the lane, is local phi bits
-15:14.
+where ``offset`` is the link's ``PHI_OFFSET`` register as latched for the
+event (see Link unit). The sort key is the 28-bit value ``{~r, local phi}``,
+and stubs leave in ascending key order: descending radius (ascending inverse
+radius), then ascending local phi. The sub-sector, and so the lane, is local
+phi bits 15:14.
 
 When two stubs have equal keys, the one from the lower-numbered link leaves
 first, and stubs of one link leave in arrival order. This follows from the
@@ -103,10 +103,12 @@ slot FIFO, output    69 to 132   132 (drop counter updated)
 A leaf pop after cycle 129 could not reach the lane before the slot ends in
 cycle 133, so the event's leaves stop there, whether or not the event was
 truncated. The next event of the same parity is accepted in cycle 128 at the
-earliest, and its first stub reaches the run heads in cycle 130, one cycle
-after the sets were cleared. The next event of the other parity starts its
-leaves in cycle 130 at the earliest. Each SRAM read port is therefore used by
-exactly one tree at a time, and no priority between the trees is needed.
+earliest. Its first stub is on the link bus in cycle 130, the first cycle
+after the sets were cleared, and is in its run-head set in cycle 131, three
+cycles after the pins as in the cycle table. The next event of the other
+parity starts its leaves in cycle 130 at the earliest. Each SRAM read port is
+therefore used by exactly one tree at a time, and no priority between the
+trees is needed.
 
 Stubs that an event cut from its slot stay in its tree until the stage is
 cleared. They never leave the block.
@@ -129,26 +131,28 @@ A valid word is accepted when it is inside a window, the core is not in reset,
 and the link did not have an accepted word in the previous cycle. The checks
 and their outcomes are:
 
-===============  ======================================  ====================
-check            condition                               outcome
-===============  ======================================  ====================
-outside window   valid word while no window is open      dropped, flag set
-rate             accepted word in the previous cycle     dropped, flag set
-framing          first accepted word of the window has   kept, flag set
+===============  ========================================  ====================
+check            condition                                 outcome
+===============  ========================================  ====================
+outside window   valid word while no window is open        dropped, flag set
+rate             accepted word in the previous cycle       dropped, flag set
+framing          first accepted word of the window has     kept, flag set
                  ``sof`` low, or a later one has it high
-key order        key lower than the link's previous      kept, flag set
+key order        key lower than the link's previous        kept, flag set
                  accepted key in this window
-tag              see event control                       kept, flag set
-===============  ======================================  ====================
+tag              see event control                         kept, flag set
+===============  ========================================  ====================
 
 A kept stub with a falling key is merged as it stands: every merge node still
 takes the smaller of its two heads, so the lane's output follows the
 hierarchical merge of the runs, which the reference model reproduces.
 
-The phi offset is latched in the window's first cycle and used for every word
-of the window, so one event is never sorted in two coordinate systems. A
-``PHI_OFFSET`` write takes effect from the next window; a write in the same
-cycle as the latch is seen only by the window after it.
+The link unit latches the phi offset once per event, in the cycle in which the
+window's first word is in its input register, and uses it for every word of
+the window, so one event is never sorted in two coordinate systems. A word of
+that first cycle is converted with the register's value directly, which is the
+value being latched. The interface specification gives the latch cycle and the
+event that a register write applies to (When requests meet).
 
 The link unit counts the stubs of each sub-sector in the window. The count
 before a stub is that stub's run index, 0 to 31. A link sends at most 32
@@ -256,11 +260,19 @@ for any distribution of stubs over links and sub-sectors.
 Truncation and drop counting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's ``TRUNC_LIMIT`` is latched when the window starts and applies to
-that event. It ranges from 0 to 64, and a larger value acts as 64. The root
-pushes only while the number of stubs already pushed for the event is below
-the limit, so the lane sends exactly ``min(stubs, limit)`` stubs. A limit of
-0 sends no stub: the slot shows ``sof`` with ``valid`` low.
+Each lane latches its ``TRUNC_LIMIT`` on the window-start pulse, and the
+latched value applies to that event only. The interface specification gives
+the latch cycle and the event that a register write applies to (When requests
+meet). The register keeps bits 6:0 of a write (interface specification,
+Register map), so it holds 0 to 127, and the lane uses a value from 65 to 127
+as 64. Note that a write of 128 (0x80) therefore sets a limit of 0, not 64.
+
+The root pushes only while the number of stubs already pushed for the event is
+below the limit, so the lane sends exactly ``min(stubs, limit)`` stubs. With a
+limit of 0 the root never pushes. The slot still starts, with ``sof`` high and
+``valid`` low in its first cycle, and every stub of the event in that lane is
+counted as dropped. The leaves and middle nodes run as usual, and what they
+hold is cleared with their stages. A truncation sets no flag.
 
 At the end of the slot (cycle 132) the lane adds the event's stub count minus
 the stubs sent to its ``DROP_COUNT``. Stubs that arrived after an earlier
@@ -293,12 +305,12 @@ interface specification.
 Clocks, resets and modes
 ------------------------
 
-=========  =========  ==========================  ======================
-clock      port       period                      domain
-=========  =========  ==========================  ======================
+=========  =========  ============================  =======================
+clock      port       period                        domain
+=========  =========  ============================  =======================
 clk        clk        1.0 ns (func), 10 ns (shift)  everything but the port
-reg_clk    reg_clk    10 ns in both modes          register port
-=========  =========  ==========================  ======================
+reg_clk    reg_clk    10 ns in both modes           register port
+=========  =========  ============================  =======================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, one per domain. Each
 passes through a two-flop synchronizer in its own domain and acts as a

@@ -15,13 +15,15 @@ module menkib_srt_tb;
   end
 
   // reg_clk starts at 3.3 ns, so its edges never meet those of clk.
+  real reg_period_ns = 10.0;
+
   initial begin
     #3.3;
     forever begin
       reg_clk = 1'b1;
-      #5.0;
+      #(reg_period_ns / 2.0);
       reg_clk = 1'b0;
-      #5.0;
+      #(reg_period_ns / 2.0);
     end
   end
 
@@ -143,6 +145,10 @@ module menkib_srt_tb;
   int expect_events = -1;
   int expect_stubs = -1;
 
+  // Stubs sent in each slot, by lane and sof cycle
+  int slot_log[NUM_LANES][longint];
+  longint slot_open_at[NUM_LANES];
+
   function automatic void close_span(int lane);
     if (span_open[lane] && span_last[lane] - span_first[lane] + 1 > span_max)
       span_max = span_last[lane] - span_first[lane] + 1;
@@ -151,6 +157,8 @@ module menkib_srt_tb;
 
   function automatic void observe(int lane, lane_word_t seen);
     if (seen.sof) begin
+      slot_log[lane][cycle] = 0;
+      slot_open_at[lane] = cycle;
       seen_sofs++;
       close_span(lane);
       if (model.sof_due[lane].size() > 0) begin
@@ -160,6 +168,8 @@ module menkib_srt_tb;
       end
     end
     if (seen.valid) begin
+      if (slot_log[lane].exists(slot_open_at[lane]))
+        slot_log[lane][slot_open_at[lane]]++;
       seen_stubs++;
       if (first_stub_cycle < 0)
         first_stub_cycle = cycle;
@@ -232,6 +242,8 @@ module menkib_srt_tb;
     logic [7:0] addr;
     logic [31:0] data;
     bit hold;
+    longint raise_at;
+    longint take;
   } reg_op_t;
 
   typedef enum int {
@@ -257,6 +269,13 @@ module menkib_srt_tb;
   bit ack_before = 1'b0;
   event reg_done;
   event reg_raised;
+
+  // Timing of the last request raised and acknowledged, by reg_cycle
+  realtime reg_fall_time = 0.0;
+  longint raised_reg_cycle = -1;
+  longint ack_reg_cycle = -1;
+  longint placed_raise = -1;
+  longint placed_seen = -1;
 
   function automatic bit core_reset_recent();
     return model.low_run > 0 || model.in_reset || model.now - model.rise_cycle < 120;
@@ -284,13 +303,18 @@ module menkib_srt_tb;
         if (ack && !ack_before && port_low_run == 0 && rdata_known)
           report($sformatf("cycle %0d: reg_ack rose with no request%s", cycle,
                            core_reset_recent() ? " (after a core reset)" : ""));
-        if (reg_queue.size() > 0 && reg_cycle >= host_ready_from && !ack) begin
+        if (reg_queue.size() > 0 && reg_cycle >= host_ready_from && reg_cycle >= reg_queue[0].raise_at && !ack) begin
           reg_current = reg_queue.pop_front();
           reg_addr = reg_current.addr;
           reg_we = reg_current.we;
           reg_wdata = reg_current.we ? reg_current.data : 32'($urandom);
           reg_req = 1'b1;
-          model.reg_begin(reg_current.we, reg_current.addr, reg_current.data);
+          raised_reg_cycle = reg_cycle;
+          if (reg_current.take >= 0) begin
+            placed_raise = reg_cycle;
+            placed_seen = -1;
+          end
+          model.reg_begin(reg_current.we, reg_current.addr, reg_current.data, reg_current.take);
           host_wait = 0;
           host_state = HOST_WAIT_HIGH;
           ->reg_raised;
@@ -301,6 +325,7 @@ module menkib_srt_tb;
         if (ack && port_low_run == 0) begin
           string expected;
           bit ok;
+          ack_reg_cycle = reg_cycle;
           if (model.low_run >= 36)
             report($sformatf("cycle %0d: reg_ack rose while the core was in reset", cycle));
           ok = model.reg_end(rdata, expected);
@@ -351,6 +376,7 @@ module menkib_srt_tb;
     ack = reg_ack;
     rdata = reg_rdata;
     reg_cycle++;
+    reg_fall_time = $realtime;
 
     if (reg_rst_plan.exists(reg_cycle)) begin
       reg_rst_n = reg_rst_plan[reg_cycle];
@@ -368,6 +394,16 @@ module menkib_srt_tb;
     check_port(ack, rdata);
     run_host(ack, rdata);
     ack_before = ack;
+  end
+
+  // A placed request reaches the core on the second rising reg_clk edge after
+  // the host raises it. The core takes it in the cycle that starts on the
+  // second rising clk edge after that, behind the two-flop synchronizer.
+  always @(posedge reg_clk) begin : placed_request
+    if (placed_raise >= 0 && reg_cycle == placed_raise + 1) begin
+      placed_seen = cycle + (clk ? 3 : 2);
+      placed_raise = -1;
+    end
   end
 
   // Stimulus, tests and verdict
@@ -403,6 +439,8 @@ module menkib_srt_tb;
       op.addr = addr;
       op.data = data;
       op.hold = hold;
+      op.raise_at = 0;
+      op.take = -1;
       reg_queue.push_back(op);
       return reg_issued++;
     endfunction
@@ -430,6 +468,53 @@ module menkib_srt_tb;
     task reg_flush();
       reg_wait(reg_issued - 1);
     endtask
+
+    // Core cycle in which the core takes a request that the host raises, with
+    // the port idle, at the falling reg_clk edge numbered raise_at
+    function longint take_cycle_of(longint raise_at);
+      real pass_time = reg_fall_time + reg_period_ns * real'(raise_at - reg_cycle) + 1.5 * reg_period_ns;
+      longint whole = longint'($floor(pass_time / period_ns));
+      bit clk_high = pass_time - real'(whole) * period_ns >= period_ns / 2.0;
+      return whole + (clk_high ? 3 : 2);
+    endfunction
+
+    function int placed_post(logic [7:0] addr, logic [31:0] data, longint raise_at, longint take);
+      reg_op_t op;
+      op.we = 1'b1;
+      op.addr = addr;
+      op.data = data;
+      op.hold = 1'b0;
+      op.raise_at = raise_at;
+      op.take = take;
+      reg_queue.push_back(op);
+      return reg_issued++;
+    endfunction
+
+    // The request must go up at raise_at, reach the core on the clock phase
+    // that gives the planned cycle, and come back at the earliest edge. Any
+    // other timing means the write was not taken in the planned cycle.
+    task placed_wait(int ticket, logic [7:0] addr, longint raise_at, longint take);
+      reg_wait(ticket);
+      if (raised_reg_cycle != raise_at)
+        report($sformatf("placed write to 0x%02h: raised at reg_clk edge %0d, planned %0d",
+                         addr, raised_reg_cycle, raise_at));
+      if (placed_seen != take)
+        report($sformatf("placed write to 0x%02h: the core takes it in cycle %0d, planned %0d",
+                         addr, placed_seen, take));
+      if (ack_reg_cycle != raise_at + 5)
+        report($sformatf("placed write to 0x%02h: reg_ack seen at reg_clk edge %0d, expected %0d",
+                         addr, ack_reg_cycle, raise_at + 5));
+    endtask
+
+    function void check_slot(int lane, longint start, int expected, string what);
+      longint at = start + SLOT_LATENCY;
+      int seen = slot_log[lane].exists(at) ? slot_log[lane][at] : -1;
+      if (seen < 0)
+        report($sformatf("%s: lane %0d has no slot for the event at cycle %0d", what, lane, start));
+      else if (seen != expected)
+        report($sformatf("%s: lane %0d sent %0d stubs for the event at cycle %0d, expected %0d",
+                         what, lane, seen, start, expected));
+    endfunction
 
     // A write requested in the first cycle of the window that starts at the
     // given cycle. It is performed after that window's latch and, since a
@@ -895,6 +980,8 @@ module menkib_srt_tb;
       int sets[4][NUM_LANES] = '{'{0, 1, 63, 64}, '{65, 127, 1, 0}, '{64, 63, 127, 65}, '{1, 0, 64, 63}};
       int spread[NUM_LANES] = '{70, 66, 64, 56};
       longint base;
+      logic [31:0] drops_before[NUM_LANES];
+      int counts[NUM_LANES];
 
       // Fixed limits, two events each
       for (int s = 0; s < 4; s++) begin
@@ -960,6 +1047,61 @@ module menkib_srt_tb;
       end
       wait_idle();
       reg_write(ADDR_TRUNC_LIMIT + 3, 64);
+
+      // Only bits 6:0 are kept, so 0x80 gives limit 0 and 0xff gives 127,
+      // which acts as 64
+      reg_write(ADDR_TRUNC_LIMIT + 1, 32'h80);
+      reg_check(ADDR_TRUNC_LIMIT + 1, 32'h00);
+      reg_write(ADDR_TRUNC_LIMIT + 2, 32'hff);
+      reg_check(ADDR_TRUNC_LIMIT + 2, 32'h7f);
+      reg_read(ADDR_DROP_COUNT + 1);
+      drops_before[1] = last_read;
+      reg_read(ADDR_DROP_COUNT + 2);
+      drops_before[2] = last_read;
+      base = cycle + 8;
+      fill_lanes(10, 20, 70, 10);
+      counts[1] = lane_count(1);
+      counts[2] = lane_count(2);
+      sort_and_place(1'b0);
+      note_drops(64, 0, 127, 64);
+      emit(base, 8'h78);
+      wait_idle();
+      wait_until(base + 150);
+      check_slot(1, base, 0, "limit written as 0x80");
+      check_slot(2, base, counts[2] < 64 ? counts[2] : 64, "limit written as 0xff");
+      reg_check(ADDR_DROP_COUNT + 1, drops_before[1] + 32'(counts[1]));
+      reg_check(ADDR_DROP_COUNT + 2, drops_before[2] + 32'(counts[2] > 64 ? counts[2] - 64 : 0));
+      reg_write(ADDR_TRUNC_LIMIT + 1, 64);
+      reg_write(ADDR_TRUNC_LIMIT + 2, 64);
+
+      // A limit write taken in event cycle 1 applies to the event, and one
+      // taken in event cycle 2 only from the next event
+      for (int taken = 1; taken <= 2; taken++) begin
+        string what = $sformatf("limit 5 taken in event cycle %0d", taken);
+        longint raise_at;
+        longint take;
+        int ticket;
+        reg_flush();
+        raise_at = reg_cycle + 3;
+        take = take_cycle_of(raise_at);
+        base = take - taken;
+        fill_lanes(20, 8, 8, 8);
+        counts[0] = lane_count(0);
+        sort_and_place(1'b0);
+        note_drops(taken == 1 ? 5 : 64, 64, 64, 64);
+        emit(base, 8'(taken + 120));
+        fill_lanes(20, 8, 8, 8);
+        counts[1] = lane_count(0);
+        sort_and_place(1'b0);
+        note_drops(5, 64, 64, 64);
+        emit(base + WINDOW_CYCLES, 8'(taken + 124));
+        ticket = placed_post(ADDR_TRUNC_LIMIT + 0, 5, raise_at, take);
+        placed_wait(ticket, ADDR_TRUNC_LIMIT + 0, raise_at, take);
+        wait_idle();
+        check_slot(0, base, taken == 1 ? 5 : counts[0], what);
+        check_slot(0, base + WINDOW_CYCLES, 5, what);
+        reg_write(ADDR_TRUNC_LIMIT + 0, 64);
+      end
 
       for (int k = 0; k < NUM_LANES; k++)
         reg_check(ADDR_DROP_COUNT + 8'(k), 32'(expect_drop[k]));
@@ -1399,6 +1541,38 @@ module menkib_srt_tb;
       offset_now[6] += 16'h8000;
       wait_idle();
       reg_write(ADDR_TRUNC_LIMIT + 1, 64);
+
+      // Offset writes taken in event cycles 0 and 1. Link 2's stubs are built
+      // for lane 1 with the old offset, and the new one moves them to lane 0.
+      // Only the write taken before the latch in cycle 1 moves them.
+      for (int taken = 0; taken <= 1; taken++) begin
+        string what = $sformatf("offset taken in event cycle %0d", taken);
+        logic [15:0] moved = offset_now[2] + 16'h4000;
+        longint raise_at;
+        longint take;
+        int ticket;
+        reg_flush();
+        raise_at = reg_cycle + 3;
+        take = take_cycle_of(raise_at);
+        base = take - taken;
+        repeat (8)
+          build[2].push_back(make_stub(1));
+        sort_link(2);
+        place_packed(2, 0);
+        emit(base, 8'(taken + 40));
+        offset_now[2] = moved;
+        repeat (8)
+          build[2].push_back(make_stub(3));
+        sort_link(2);
+        place_packed(2, 0);
+        emit(base + WINDOW_CYCLES, 8'(taken + 44));
+        ticket = placed_post(ADDR_PHI_OFFSET + 2, 32'(moved), raise_at, take);
+        placed_wait(ticket, ADDR_PHI_OFFSET + 2, raise_at, take);
+        wait_idle();
+        check_slot(0, base, taken == 0 ? 8 : 0, what);
+        check_slot(1, base, taken == 0 ? 0 : 8, what);
+        check_slot(3, base + WINDOW_CYCLES, 8, what);
+      end
 
       // Counter clears and flag clears while they count
       base = cycle + 8;

@@ -8,6 +8,10 @@ package srt_model_pkg;
   localparam int LIMIT_CEILING = 64;
   localparam int LIMIT_RESET = 64;
 
+  // Event cycles in which the phi offsets and the truncation limits are latched
+  localparam int OFFSET_LATCH = 1;
+  localparam int LIMIT_LATCH = 2;
+
   // Register map
   localparam logic [7:0] ADDR_PHI_OFFSET = 8'h00;
   localparam logic [7:0] ADDR_TRUNC_LIMIT = 8'h08;
@@ -200,6 +204,7 @@ package srt_model_pkg;
     logic [7:0] xfer_addr = '0;
     logic [31:0] xfer_wdata = '0;
     longint xfer_first = 0;
+    longint xfer_take = -1;
     bit xfer_reset = 1'b0;
     longint read_lower = 0;
     longint read_upper = 0;
@@ -388,13 +393,13 @@ package srt_model_pkg;
       event_record entry = new();
       entry.start = now;
       foreach (entry.offset[i])
-        entry.offset[i] = rw_value[i][15:0];
+        entry.offset[i] = latched(i, now + OFFSET_LATCH)[15:0];
       foreach (entry.limit[k])
-        entry.limit[k] = int'(rw_value[8 + k][6:0]);
+        entry.limit[k] = int'(latched(8 + k, now + LIMIT_LATCH)[6:0]);
       foreach (rw_value[j])
         if (rw_alt_valid[j] && rw_alt[j] != rw_value[j])
           problem($sformatf("register 0x%02h is not settled when the event at cycle %0d latches it", j, now));
-      if (xfer_active && xfer_we && rw_index(xfer_addr) >= 0
+      if (xfer_active && xfer_we && xfer_take < 0 && rw_index(xfer_addr) >= 0
           && (xfer_wdata & rw_mask(rw_index(xfer_addr))) != rw_value[rw_index(xfer_addr)])
         problem($sformatf("write of register 0x%02h is in flight when the event at cycle %0d latches it",
                           xfer_addr, now));
@@ -405,6 +410,14 @@ package srt_model_pkg;
       event_count.add(now, now + EFFECT_SLACK, 1);
       foreach (sof_due[k])
         sof_due[k].push_back(now);
+    endfunction
+
+    // Value of a RW register as latched in the given cycle. Only a write whose
+    // core cycle the bench placed can land between the request and the latch.
+    function logic [31:0] latched(int index, longint latch_cycle);
+      if (xfer_active && xfer_we && xfer_take >= 0 && xfer_take < latch_cycle && rw_index(xfer_addr) == index)
+        return xfer_wdata & rw_mask(index);
+      return rw_value[index];
     endfunction
 
     function void accept_word(int link_index, link_word_t word);
@@ -507,12 +520,14 @@ package srt_model_pkg;
     endfunction
 
     // Register transfers
-    function void reg_begin(bit we, logic [7:0] addr, logic [31:0] wdata);
+    // take is the core cycle of the access when the bench has placed it, else -1
+    function void reg_begin(bit we, logic [7:0] addr, logic [31:0] wdata, longint take = -1);
       xfer_active = 1'b1;
       xfer_we = we;
       xfer_addr = addr;
       xfer_wdata = wdata;
       xfer_first = now;
+      xfer_take = take;
       xfer_reset = 1'b0;
       read_lower = 64'h7fff_ffff_ffff_ffff;
       read_upper = 0;
@@ -521,7 +536,7 @@ package srt_model_pkg;
       read_values.delete();
       if (!started)
         problem($sformatf("register access at cycle %0d before the first reset", now));
-      if (we && rw_index(addr) >= 0 && have_sync && last_sync + LATCH_AFTER >= now + request_delay
+      if (we && take < 0 && rw_index(addr) >= 0 && have_sync && last_sync + LATCH_AFTER >= now + request_delay
           && (wdata & rw_mask(rw_index(addr))) != rw_value[rw_index(addr)])
         problem($sformatf("write of register 0x%02h at cycle %0d is too close to the event at cycle %0d",
                           addr, now, last_sync));
