@@ -148,8 +148,9 @@ Second review
      - A phi offset written during a window splits one event between two
        offsets and flags a healthy link's key order.
      - medium
-     - Offsets are latched at the window start, like the limits. A write
-       takes effect from the next window.
+     - Offsets are latched once per event, in event cycle 1, and limits in
+       event cycle 2 (interface, When requests meet). A write taken before
+       the latch cycle applies to that event, a later one from the next.
      - bench ``registers``
    * - S4
      - A link that runs one event late passes a check that sees only its own
@@ -182,3 +183,56 @@ Changes after the plan
        cycle moving (specification, Why the slot has no gap), and L stays at
        70 because the last stub of a window is what sets it anyway.
      - bench ``workload`` and ``latency``
+
+Second reading of change C1
+---------------------------
+
+Change C1 was read once more against the statement of work: the
+specification, the interface and the RTL, with no simulation. The cases
+tried (back-to-back events, one link or one SRAM carrying a whole lane,
+refills against a pop in every cycle, the pair hold against refills, limits
+0, 1, 63 and 64, rejected and post-reset ``evt_sync``, a last word in cycle
+63) held. The three findings were all in the documents, and the frozen RTL
+stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 34 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1.1
+     - A ``TRUNC_LIMIT`` write of 128 (0x80) or 256 keeps bits 6:0, reads
+       back 0 and sends nothing, while the specification said that any value
+       above 64 acts as 64.
+     - medium
+     - The rule is stated once, as the RTL does it: bits 31:7 of the write
+       are ignored, 65 to 127 act as 64, and 0 sends no stub and counts every
+       stub as dropped (interface, Register map).
+     - bench ``limits``: writes of 0x80 and 0xFF, their read-back (0x00 and
+       0x7F) and the lane output and drop count of the next event
+       (commit a7a8800)
+   * - C1.2
+     - The latch cycles were given twice and disagreed for a write taken in
+       event cycles 0 and 1: the window start (cycle 0) in the
+       specification, event cycle 2 for ``TRUNC_LIMIT`` and cycle 1 for
+       ``PHI_OFFSET`` in the interface and the RTL.
+     - medium
+     - Each latch cycle is stated once, in the interface (When requests
+       meet), and the specification refers to it.
+     - bench ``limits``: a limit write taken in event cycle 1 and one in
+       cycle 2; bench ``registers``: an offset write taken in event cycle 0
+       and one in cycle 1; each checked against the event it applies to,
+       with the take cycle asserted from the handshake (commit
+       a7a8800)
+   * - C1.3
+     - The Merge schedule said that the next same-parity event's first stub
+       reaches the run heads in cycle 130, while the cycle table gives 131
+       for a word at the pins in cycle 128.
+     - low
+     - Corrected to cycle 131 (on the link bus in cycle 130).
+     - document change only (commit a7a8800); bench ``workload``
+       runs back-to-back events through it
