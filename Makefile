@@ -84,29 +84,43 @@ images:
 	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=doc/images/menkib_srt_routed.png IMAGE_VIEW=wires $(IMAGE)
 
 # Checks on the placed block
-.PHONY: check-placed check-floorplan check-floorplan-bad ci-flow signoff-early
+# The checks take the block that the full flow placed, unless CHECKED_ODB names another.
+.PHONY: global-place check-placed check-floorplan check-floorplan-bad ci-flow signoff-early
 
 FLOW_VARS = $(BUILD)/flow/objects/asap7/menkib_srt/base/vars.tcl
+CHECKED_ODB ?= $(PLACED)
 CHECK_SDCS = flow:1 func:1 shift:0
+CHECK_MODES = $(foreach entry,$(CHECK_SDCS),check-placed-$(firstword $(subst :, ,$(entry))))
 
 $(FLOW_VARS): flow/config.mk
 	$(ORFS) vars
 
-check-placed: $(FLOW_VARS)
-	for entry in $(CHECK_SDCS); do \
-		mode=$${entry%:*}; \
-		CHECK_VARS=$(FLOW_VARS) CHECK_ODB=$(PLACED) CHECK_SDC=constraints/menkib_srt_$$mode.sdc \
-		CHECK_UNCONSTRAINED=$${entry#*:} \
-		$(OPENROAD) -no_init -exit -log $(REPORTS)/check_placed_$$mode.log flow/scripts/check_placed.tcl || exit 1; \
-	done
+# Global placement stitches the scan chains, so the checks can judge them from here on. Cell legality and the
+# SRAM keep-outs need legal positions, so the checks get a copy that is legalized and then goes through the
+# detailed placement hook, which connects the supply pins of the cells that placement added.
+GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
+GLOBAL_LEGALIZED = $(RESULTS)/3_3_place_gp_legal.odb
+
+global-place: floorplan
+	$(ORFS) 3_3_place_gp
+	LEGALIZE_IN=$(GLOBAL_PLACED) LEGALIZE_OUT=$(GLOBAL_LEGALIZED) \
+	$(OPENROAD) -no_init -exit -log $(LOGS)/3_3_place_gp_legal.log flow/scripts/legalize_copy.tcl
+
+# One OpenROAD run per mode, so make -j runs them side by side.
+check-placed: $(CHECK_MODES)
+
+$(CHECK_MODES): check-placed-%: $(FLOW_VARS)
+	CHECK_VARS=$(FLOW_VARS) CHECK_ODB=$(CHECKED_ODB) CHECK_SDC=constraints/menkib_srt_$*.sdc \
+	CHECK_UNCONSTRAINED=$(lastword $(subst :, ,$(filter $*:%,$(CHECK_SDCS)))) \
+	$(OPENROAD) -no_init -exit -log $(REPORTS)/check_placed_$*.log flow/scripts/check_placed.tcl
 
 check-floorplan:
-	CHECK_ODB=$(PLACED) CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_CONFIG=flow/config.mk \
+	CHECK_ODB=$(CHECKED_ODB) CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_CONFIG=flow/config.mk \
 	$(OPENROAD) -no_init -exit -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must reject a copy of the placed block with a known set of faults.
 check-floorplan-bad:
-	CHECK_ODB=$(PLACED) BAD_ODB=$(REPORTS)/floorplan_bad.odb \
+	CHECK_ODB=$(CHECKED_ODB) BAD_ODB=$(REPORTS)/floorplan_bad.odb \
 	$(OPENROAD) -no_init -exit -log $(REPORTS)/floorplan_bad.log tests/cases/floorplan_bad.tcl
 	! CHECK_ODB=$(REPORTS)/floorplan_bad.odb CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_CONFIG=flow/config.mk \
 	$(OPENROAD) -no_init -exit -log $(REPORTS)/check_floorplan_bad.log scripts/check_floorplan.tcl
@@ -115,11 +129,12 @@ check-floorplan-bad:
 	done
 
 signoff-early:
-	$(SIGNOFF) run signoff/menkib_srt.toml --early $(PLACED)
+	$(SIGNOFF) run signoff/menkib_srt.toml --early $(CHECKED_ODB)
 
+# CI stops after global placement.
 ci-flow:
-	$(MAKE) place
-	$(MAKE) check-placed check-floorplan check-floorplan-bad signoff-early
+	$(MAKE) global-place
+	$(MAKE) -j 3 check-placed check-floorplan check-floorplan-bad signoff-early CHECKED_ODB=$(GLOBAL_LEGALIZED)
 
 # Landing checks
 .PHONY: ci

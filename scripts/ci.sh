@@ -7,19 +7,23 @@ mkdir -p build/ci
 rm -f build/ci/*.status
 
 # Each step runs in the background and leaves its exit status beside its log.
+declare -A step_pid
 start() {
     local name=$1
     shift
     echo "== $name: $*"
     ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+    step_pid[$name]=$!
 }
 
 passed=0
 failed=0
 
 finish() {
-    wait
     local name
+    for name in "$@"; do
+        wait "${step_pid[$name]}"
+    done
     for name in "$@"; do
         if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
             echo "PASS $name"
@@ -32,22 +36,26 @@ finish() {
     done
 }
 
-# The bench checks and the flow to placement run side by side, then the checks on the placed block.
+# Threads: 4 for the signoff groups and 8 for the flow. The bench branch ends during synthesis, which runs
+# on one thread, so the flow to global placement and the checks on it set the time.
 # signoff prints SIGNOFF PARTIAL with exit 0 when every check it ran passed.
 start rtl signoff run signoff/menkib_srt.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_rtl
-start flow make place
-finish rtl flow
+start flow make global-place NUM_CORES=8
+finish flow
 
+# The checks judge the legalized copy of the globally placed block.
+checked=CHECKED_ODB=build/flow/results/asap7/menkib_srt/base/3_3_place_gp_legal.odb
 if [ "$(cat build/ci/flow.status)" = 0 ]; then
-    start placed make check-placed
-    start floorplan make check-floorplan
-    start floorplan-bad make check-floorplan-bad
-    start early make signoff-early
+    start placed make -j 3 --output-sync=target check-placed "$checked"
+    start floorplan make check-floorplan "$checked"
+    start floorplan-bad make check-floorplan-bad "$checked"
+    start early make signoff-early "$checked"
     finish placed floorplan floorplan-bad early
 else
     echo "FAIL placed, floorplan, floorplan-bad, early: no placed block"
     failed=$((failed + 4))
 fi
+finish rtl
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
