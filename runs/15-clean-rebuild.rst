@@ -84,3 +84,19 @@ command, from a clean clone, to the same content and the same sign-off
 figures as run 14. No figure in the README's targets table changes. The
 hold margins stay as thin as in run 14 (+4.4 ps at FF, +5.6 ps at SS), and
 the drc check still samples windows.
+
+Outline goal
+------------
+
+The locked limits later gained the outline fixed at RTL freeze, as a goal
+on ``die_area_um2`` of 39,121 to 39,122 um2. ``signoff run
+signoff/menkib_srt.toml -j 8`` was run whole on this block with the files
+of commit fbda923, which carry that goal, and with its own ``--out``::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS menkib_srt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its report gives the two outline items as ``39122 (at least 39121)`` and
+``39122 (at most 39122)``. The die is 279.72 x 139.86 um, 39,121.6 um2. The lock check was not
+applicable in that clone, which has no locked limits beside it; ``signoff
+lock`` passes in the project's checkout. The run took 36 minutes.
