@@ -58,7 +58,8 @@ check                  what it holds
 =====================  ==================================================================
 
 Each committed file names its generator in its first line. The committed
-views were written from the block of run 15.
+views were written from the block of run 15, and the release rebuild (run
+16, commit 752563c) wrote every one of them again byte for byte.
 
 Placement
 ---------
@@ -112,7 +113,8 @@ Clocks and port budgets
 The port budgets (link inputs 450 ps, lane outputs 550 ps, ``evt_sync``
 400 ps, register port 4 ns, scan ports 400 ps) count from the clock edge at
 the block's own registers, not from its clock pins. The block's clock tree
-adds this mean latency from each clock pin to its registers (run 15):
+adds this mean latency from each clock pin to its registers (runs 15 and
+16):
 
 ===========  =========  ===========  =========
 clock        slow (SS)  typical      fast (FF)
@@ -268,7 +270,7 @@ Margins
 
 The signed-off block has +17.0 ps of setup slack at the slow corner and
 +4.4 ps of hold slack at the fast corner (+5.6 ps at the slow corner), in
-run 15. Both worst hold paths start at input ports
+runs 15 and 16. Both worst hold paths start at input ports
 (``link0_data[36]`` at the fast corner, ``scan_in[1]`` at the slow one), so
 they depend on the input budgets above. A chip that times the block flat
 rather than from its views may see hold a few picoseconds from these figures.

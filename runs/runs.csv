@@ -15,3 +15,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
 13-eco-port-budgets,2026-12-25,repair stage reads the committed SDC on the routed block (run 12 route); whole sign-off PASS,17.0,0,1.6,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 13)
 14-eco-hold-margin,2026-12-25,repair stage to its hold margin with SLVT clock buffers (run 12 route); whole sign-off PASS,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 14)
 15-clean-rebuild,2026-12-25,one make signoff on a clean clone of 87c09ba; whole sign-off PASS; same content as run 14,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 15)
+16-release,2026-12-25,release 1.0: one make signoff --release on a clean clone of 752563c; SIGNOFF PASS with nothing open; views rebuilt equal,17.0,0,4.4,0,0 (signoff drc and routing pass),16807,109639,build/flow/results/asap7/menkib_srt/eco/6_final.odb (run 16)

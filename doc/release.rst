@@ -1,0 +1,98 @@
+Menkib-SRT release 1.0
+======================
+
+Release 1.0 is the frozen Menkib-SRT block, rebuilt from a clean clone of
+commit 752563c and signed off with the release bars (run 16).
+
+Delivered
+---------
+
+==========================  =======================================================
+item                        where
+==========================  =======================================================
+RTL and testbench           ``rtl/``, ``tb/``, with the reference model
+constraints by mode         ``constraints/`` (the flow's own, which need the
+                            sign-off command's Tcl)
+flow and scripts            ``flow/``, ``scripts/``, ``Makefile``
+sign-off configuration      ``signoff/``, with the locked limits
+LEF abstract                ``views/menkib_srt.lef``
+Liberty models              ``views/menkib_srt_slow.lib``,
+                            ``views/menkib_srt_typical.lib``,
+                            ``views/menkib_srt_fast.lib`` (mode ``func``)
+hand-off SDC                ``views/menkib_srt_func_slow.sdc``,
+                            ``views/menkib_srt_func_fast.sdc``,
+                            ``views/menkib_srt_shift_slow.sdc``,
+                            ``views/menkib_srt_shift_fast.sdc``
+pin order                   ``views/menkib_srt.pin_order``
+GDS, netlist, SPEF          written by ``make views`` into ``build/views/``,
+                            not committed
+documents                   specification, interface, integration notes, bus plan,
+                            design review (``doc/``), run records (``runs/``)
+==========================  =======================================================
+
+Signed off
+----------
+
+One ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release`` on a clean clone
+of 752563c (run 16) rebuilt the block to GDS, wrote the views, and ran
+``signoff run signoff/menkib_srt.toml --release``, which gave ``SIGNOFF
+PASS`` with 29 checks passed and nothing open. The lock check was not
+applicable in that clone, and ``signoff lock`` passes in the project's
+checkout. The sign-off covers the testbench on the RTL and both netlists,
+coverage and mutants, equivalence, crossings, setup and hold in both modes
+at the slow, typical and fast corners with extracted parasitics and 5% OCV,
+port budgets and skew, slew, capacitance and fanout, placement, routing, the
+power grid and static IR drop, DRC and LVS, the locked outline goal, and
+each committed view against the one just rebuilt.
+
+The project's own checks passed in the same run: the scan shift through
+every chain, the four-state simulation, the SLVT share, the bus plan, the
+floorplan check, and the checks of the LEF, the Liberty models and the
+hand-off SDCs. In the same run each of these, but for the floorplan check,
+also failed on its damaged input; the floorplan check fails on its damaged
+copy in CI.
+
+===================================  ===========================================
+target                               result (run 16)
+===================================  ===========================================
+setup at SS, 1.0 GHz                 +17.0 ps
+hold at FF and SS                    +4.4 ps and +5.6 ps
+latency and event span               70 and 64 cycles (at most 76 and 64)
+throughput                           one stub per cycle on each lane
+SLVT share                           4.95% (at most 25%)
+static IR drop                       2.12% on VDD (at most 3%), an estimate
+outline                              279.72 x 139.86 um, 39,121.6 um2
+===================================  ===========================================
+
+Estimates
+---------
+
+The SRAM model has one typical timing view and no layout. Every figure on a
+path into or out of an SRAM, the power (157.5 mW at the typical corner) and
+the static IR drop (2.12% on VDD, 1.47% on VSS) rest on it and are
+estimates. The IR drop counts each SRAM at 8.51 mW, its Liberty's 5.51 mW
+plus the 3 mW of the specification, while the specification assumes 3 mW per
+SRAM in all.
+
+Not run
+-------
+
+These were not run, or ran only in part, for release 1.0:
+
+- DRC runs the kit's deck on 79 of the die's 392 windows a draw, and skips
+  the 17 rules that stock blocks of the kit also break. Seven draws have
+  passed on this layout; the whole die has not been run at once.
+- LVS traces the GDS's metal and vias to the cells' pins. The kit has no LVS
+  deck, so no device was extracted, and the SRAMs are taken as their LEF
+  pins. The flow's own ``make lvs`` does not run as installed.
+- The equivalence and RTL-to-netlist checks compare with ``scan_en`` held
+  at 0 and leave out the 16 ``scan_out`` ports, which the scan shift
+  simulation covers. 33 of 70,594 compare points rest on 20,000 random
+  cycles instead of a proof.
+- The crossing search does not cover the ``shift`` mode.
+- Power takes its activity from a simulation without cell delays, so glitch
+  power is left out.
+- The views were checked with OpenROAD and OpenSTA only: the LEF by its own
+  check and by routing eight nets to the block's pins in a small test top,
+  the Liberty models in a wrapper, and the hand-off SDCs against the
+  committed constraints. No chip-level power connection on M9 was tried.
