@@ -144,3 +144,4 @@ ci:
 # Project checks beyond the signoff command
 include scripts/checks.mk
 include scripts/release.mk
+include eco/link_enable.mk

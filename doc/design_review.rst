@@ -236,3 +236,105 @@ stays as it is.
      - Corrected to cycle 131 (on the link bus in cycle 130).
      - document change only (commit a7a8800); bench ``workload``
        runs back-to-back events through it
+
+Review of change C2
+-------------------
+
+Change C2 adds the per-link enable ``LINK_ENABLE`` in release 1.1, as a
+functional ECO on the routed block of release 1.0. One independent review
+read the plan of the change against the statement of work, with the
+interface, the RTL of the link unit, the register block, event control and
+the top level, the ECO's sign-off configuration and the sign-off command's
+notes on ECOs and on its frozen check. Nothing was run. These cases held:
+
+* the latch cycle is that of ``PHI_OFFSET`` (a write taken in event cycle 0
+  applies to that event, one taken in cycle 1 from the next),
+* a disabled link reaches no write stage, SRAM, hold register, run count, tag
+  entry or counter,
+* one or both links of a pair disabled, or every link, is the case of silent
+  links that release 1.0 already handles,
+* a core reset returns the register to 0xFF, and a register-port reset leaves
+  it alone,
+* latency, throughput and the lane schedule do not change,
+* the enable wires follow the route of the phi offsets with less logic,
+* the register is written from ``wdata_held[7:0]``, which the existing
+  crossing entry covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 34 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO must route its changed nets on the routed block of release
+       1.0. In run 09 the detailed router, started after the wires of 36
+       nets were destroyed, went over the whole block and was killed at
+       47.8 GB on this 48 GB machine. The full route of release 1.0 already
+       peaks at 41.7 GB (run 16).
+     - high
+     - The changed nets are routed in a scratch session from a DEF in which
+       every unchanged net is held as special wiring, and their wiring is
+       spliced back into the database. The route's peak memory and time are
+       measured on a copy of the release 1.0 database before the stage is
+       built, and it never runs beside another route.
+     - trial route of the changed nets on a copy of the release 1.0 block,
+       with its peak memory and time (run 17,
+       ``runs/17-link-enable-route.rst``), then the ECO's whole sign-off
+       (run 18, ``runs/18-link-enable-signoff.rst``). Not run yet.
+   * - E2
+     - Copying the fan-in cones of the changed registers, the usual form of
+       a functional netlist patch, takes in every flop that depends on
+       ``accept`` (54 per link unit, with both phi subtractors and the key
+       comparator). About 3,000 cells are replaced, among them the SLVT
+       cells that closed the worst reset path of release 1.0 into
+       ``run_count``, and a size target set from the RTL change fails.
+     - high
+     - The netlist is patched at the smallest point: in each link unit the
+       held enable, its select and one gate on the acceptance net and on the
+       rate check, and in the register block the register, its decode at
+       0x0C and an OR into bits 7:0 of the read-back. The patched block is
+       proved equivalent to the resynthesized patched RTL, and the size
+       goals of the ECO's sign-off come from a trial run of the patch.
+     - the equivalence check of the ECO's sign-off
+       (``signoff/menkib_srt_link_enable.toml``) against the resynthesized
+       patched RTL, its size figures (cells added, cells moved) against the
+       configuration's goals, and setup at SS on the ``run_count`` paths.
+       Not run yet.
+   * - E3
+     - The register test of release 1.0 reads every address from 0x00 to
+       0x2F against the model and writes all ones to a list of unmapped
+       addresses that starts at 0x0C. On release 1.1 it reads 0xFF at 0x0C
+       and fails, so the bench of release 1.0 cannot run unchanged.
+     - medium
+     - The testbench patch (``eco/link_enable_tb.patch``) adds
+       ``LINK_ENABLE`` to the model (RW, mask 0xFF, reset 0xFF) and removes
+       0x0C from the unmapped list. Every other test of release 1.0 runs
+       unchanged.
+     - the bench of release 1.0 on the patched RTL and on both netlists of
+       the ECO (gate simulation in the ECO's sign-off). Not run yet.
+   * - E4
+     - The ``[frozen]`` check fails its placement item for every start cell
+       that is moved or removed, and the plan listed only the added flops
+       (under the clock tree). The patch removes at least the gates that it
+       replaces.
+     - medium
+     - The removed cells are listed under ``except`` in the ``[frozen]``
+       table, with the reason that they are dead after the patch.
+     - the ``[frozen]`` table of the ECO's sign-off, with the removed cells
+       listed under ``except``. Not run yet.
+   * - E5
+     - Events N and N+1 back to back, link 3 disabled for N+1 by a write
+       taken in event cycle 40 of N, and link 3 sending in pin cycles 63 and
+       64. The word of cycle 63 is accepted in N. The word of cycle 64 is the
+       first of N+1 and is not accepted, but the rate check (valid, window
+       open, accepted in the previous cycle) sets ``RATE_ERROR[3]``, which a
+       silent link never does.
+     - low
+     - The rate check takes the same enable term as the acceptance
+       (specification, Link unit).
+     - bench ``enable_timing``, a disabled link sending back to back across
+       an event boundary. Not run yet.

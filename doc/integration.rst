@@ -61,6 +61,28 @@ Each committed file names its generator in its first line. The committed
 views were written from the block of run 15, and the release rebuild (run
 16, commit 752563c) wrote every one of them again byte for byte.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``LINK_ENABLE`` register (0x0C) as a functional ECO on
+the routed block of release 1.0. The ECO keeps the outline, the pins and the
+pin order of release 1.0, so the LEF abstract, the pin order file and the
+chip's placement of the four instances stay as they are. The Liberty models
+and hand-off SDCs are new views, written from the 1.1 block, as are its GDS,
+netlist and SPEF. The 1.0 timing views must not be used with the 1.1 block,
+because the ECO adds cells and wires inside it.
+
+Address 0x0C is a register in release 1.1 and unmapped in release 1.0, where
+it reads 0 and ignores writes. After reset the 1.1 block behaves as release
+1.0, except that 0x0C reads 0xFF. The latency of 70 cycles, the event span of
+64 cycles and the throughput of four stubs per cycle do not move.
+
+The figures on this page (clock latency, margins, power, IR drop and the scan
+chains) are those of release 1.0. The flops that the ECO adds are scan flops
+in the ``clk`` chains, so the chain order of the 1.1 block replaces that of
+release 1.0. The figures of release 1.1 are recorded with the ECO's sign-off
+(run 18).
+
 Placement
 ---------
 
@@ -219,14 +241,25 @@ is in the interface description (Register map). A typical start-up is:
    instance's sector offset for each link.
 3. Leave ``TRUNC_LIMIT[0]`` to ``TRUNC_LIMIT[3]`` (0x08 to 0x0B) at 64, or
    write a smaller limit.
-4. Start ``evt_sync``.
+4. From release 1.1, leave ``LINK_ENABLE`` (0x0C) at 0xFF, or clear the bit
+   of each link that must be ignored.
+5. Start ``evt_sync``.
 
 The register keeps bits 6:0 of a ``TRUNC_LIMIT`` write and ignores bits 31:7.
 Values from 65 to 127 act as 64, and 0 (which a write of 128 also gives)
-sends no stub and counts every stub as dropped. ``PHI_OFFSET`` is latched in
-event cycle 1 and ``TRUNC_LIMIT`` in event cycle 2. A write that the core
-takes before the latch cycle applies to that event, and a later one from the
-next event.
+sends no stub and counts every stub as dropped. ``PHI_OFFSET`` and
+``LINK_ENABLE`` are latched in event cycle 1 and ``TRUNC_LIMIT`` in event
+cycle 2. A write that the core takes before the latch cycle applies to that
+event, and a later one from the next event.
+
+After reset every link is enabled. To take a failed or unpowered front-end
+link out of the sector, write ``LINK_ENABLE`` with its bit at 0 (0xF7 takes
+out link 3) before the event in which it must be ignored. The core must take
+the write before that event's cycle 1. The other links and the lanes run on
+without a stop. The disabled link looks to the block like a link that sends
+nothing in the window, and it sets no flag there. Its words outside every
+window still set its ``OUTSIDE_WINDOW`` bit, so the chip can see a disabled
+link that keeps sending between windows.
 
 The counters (``DROP_COUNT``, ``EVENT_COUNT``, ``SYNC_ERROR_COUNT`` and
 ``STUB_COUNT``) are cleared by any write. The link flags (``RATE_ERROR``,

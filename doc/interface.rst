@@ -73,13 +73,20 @@ A word is accepted when all of these hold, and dropped otherwise:
 * ``valid`` is high,
 * the word is in a window: at most 63 cycles after an accepted ``evt_sync``,
   in the same cycle as ``evt_sync`` included,
+* the link is enabled for the event (``LINK_ENABLE``, see Register map),
 * the link had no accepted word in the previous cycle,
 * the core is not in reset.
 
-A dropped word sets a flag (outside window or rate) and has no other effect.
-A word outside every window sets only the outside-window flag, even when it
-follows an accepted word. Framing, key order and tag faults set flags but the
-word is kept.
+Inside a window, a word that an enabled link sends in the cycle after an
+accepted word is dropped and sets the rate flag, and has no other effect. A
+word of a disabled link is dropped without a flag (see Register map).
+Framing, key order and tag faults set flags but the word is kept.
+
+A word outside every window belongs to no event, so no enable applies to it.
+It sets its link's outside-window flag whatever ``LINK_ENABLE`` holds, as in
+release 1.0, and no other flag, even when it follows an accepted word.
+Software can therefore still see in ``OUTSIDE_WINDOW`` that a disabled link
+sends between windows.
 
 ``evt_sync``
 ~~~~~~~~~~~~
@@ -138,12 +145,15 @@ Register map
 ------------
 
 Addresses are word addresses. Reset values apply after a core reset.
+``LINK_ENABLE`` exists from release 1.1. In release 1.0 the address 0x0C has
+no register.
 
 =======  ===================  ====  =====  ===========  =========================================
 address  name                 bits  type   reset        function
 =======  ===================  ====  =====  ===========  =========================================
 0x00-07  PHI_OFFSET[i]        15:0  RW     0            link i's phi offset
 0x08-0B  TRUNC_LIMIT[k]       6:0   RW     64           lane k's stubs per event (65 to 127 as 64)
+0x0C     LINK_ENABLE          7:0   RW     0xFF         bit i: link i is enabled
 0x10-13  DROP_COUNT[k]        31:0  RC     0            stubs lane k did not send, saturating
 0x14     EVENT_COUNT          31:0  RC     0            accepted ``evt_sync`` pulses, wrapping
 0x15     SYNC_ERROR_COUNT     31:0  RC     0            rejected ``evt_sync`` pulses, saturating
@@ -175,6 +185,24 @@ word in the window. A link's tag is the tag of its first accepted word in the
 window. The tag flags of an event are set within a few cycles after its window
 closes, before its slot starts in cycle 70.
 
+After a core reset every link is enabled, so the block behaves as release 1.0.
+A link whose bit is 0 for an event (see When requests meet) looks exactly like
+a link that sends nothing in that event's window. None of its words in the
+window is accepted. Such a word
+
+* is not stored, merged or sent on any lane,
+* is not counted in ``STUB_COUNT`` or ``DROP_COUNT``,
+* gives the link no tag for the event, so the link is not compared and cannot
+  be the reference (with link 0 disabled, for example, the reference is link
+  1's tag when link 1 had an accepted word),
+* sets none of the link's ``RATE_ERROR``, ``FRAMING_ERROR``, ``ORDER_ERROR``
+  or ``TAG_MISMATCH`` bits.
+
+The rate check takes the same enable as the acceptance. A disabled link that
+sends in consecutive cycles sets no ``RATE_ERROR``, also when its first word
+in the window follows an accepted word in the last cycle of the previous
+window.
+
 When requests meet
 ------------------
 
@@ -183,12 +211,15 @@ case                                   outcome
 =====================================  ================================================
 register access while the core is in   waits unacknowledged; performed after the core
 reset                                  reset ends, on the reset values
-core reset during a transfer           the access is performed again after the reset
-                                       (harmless: no read has a side effect)
+core reset during a transfer           while the core still sees ``reg_req`` high, the
+                                       access is performed again after the reset
+                                       (harmless: no read has a side effect); once
+                                       the core has seen it fall, the access is
+                                       complete and the reset sets the register
 register-port reset during a transfer  ``reg_ack`` goes low and ``reg_req`` is ignored;
                                        a write the core already took stays written
-PHI_OFFSET or TRUNC_LIMIT written      applies from the first event whose latch cycle
-during traffic                         comes after the write (see below)
+PHI_OFFSET, TRUNC_LIMIT or             applies from the first event whose latch cycle
+LINK_ENABLE written during traffic     comes after the write (see below)
 counter increment and clear in one     the counter holds that cycle's increment
 cycle
 flag set and W1C clear in one cycle    the flag stays set
@@ -201,12 +232,16 @@ stubs with equal keys                  lower link first, then arrival order
 =====================================  ================================================
 
 The core takes a register access in one ``clk`` cycle, and a written register
-holds its new value from the next cycle. ``PHI_OFFSET`` is latched in event
-cycle 1 and ``TRUNC_LIMIT`` in event cycle 2, and the latched values hold for
-the whole event. A write that the core takes before the latch cycle of an
-event applies to that event, and one taken in or after the latch cycle applies
-from the next event. For example, a ``TRUNC_LIMIT`` write taken in event cycle
-1 limits that event, and one taken in event cycle 2 limits only the next one.
+holds its new value from the next cycle. ``PHI_OFFSET`` and ``LINK_ENABLE``
+are latched in event cycle 1 and ``TRUNC_LIMIT`` in event cycle 2, and the
+latched values hold for the whole event. A write that the core takes before
+the latch cycle of an event applies to that event, and one taken in or after
+the latch cycle applies from the next event. For example, a ``TRUNC_LIMIT``
+write taken in event cycle 1 limits that event, and one taken in event cycle 2
+limits only the next one. A ``LINK_ENABLE`` write that clears bit 3, taken in
+event cycle 0, disables link 3 for that event, its word at the pins in cycle
+0 included. Taken in event cycle 1, the same write disables link 3 from the
+next event, and link 3 stays enabled for the whole current event.
 
 The cycle in which the core takes an access follows from the handshake. The
 port samples ``reg_req`` on a rising edge of ``reg_clk`` and, once the

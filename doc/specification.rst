@@ -127,15 +127,16 @@ stub its index within its run. The link unit register drives the link bus to
 the four lane tiles: valid, the 64-bit stub with local phi, the sub-sector,
 the 5-bit run index and the 2-bit event number.
 
-A valid word is accepted when it is inside a window, the core is not in reset,
-and the link did not have an accepted word in the previous cycle. The checks
-and their outcomes are:
+A valid word is accepted when it is inside a window, its link is enabled for
+the event, the core is not in reset, and the link did not have an accepted
+word in the previous cycle. The checks and their outcomes are:
 
 ===============  ========================================  ====================
 check            condition                                 outcome
 ===============  ========================================  ====================
 outside window   valid word while no window is open        dropped, flag set
-rate             accepted word in the previous cycle       dropped, flag set
+rate             link enabled, and an accepted word in     dropped, flag set
+                 the previous cycle
 framing          first accepted word of the window has     kept, flag set
                  ``sof`` low, or a later one has it high
 key order        key lower than the link's previous        kept, flag set
@@ -153,6 +154,29 @@ the window, so one event is never sorted in two coordinate systems. A word of
 that first cycle is converted with the register's value directly, which is the
 value being latched. The interface specification gives the latch cycle and the
 event that a register write applies to (When requests meet).
+
+From release 1.1 each link also has an enable, its bit of ``LINK_ENABLE``
+(interface specification, Register map). The link unit holds it for the event
+in ``window_enable``, which is loaded from ``link_enable`` in the window's
+first cycle (``window_first``), in the same way as ``window_offset``. In that
+cycle the unit uses the new value directly, and in the later cycles of the
+window the held one. The enable is one more term in ``accept``, so a word of a
+disabled link never reaches the link bus or the first-word tag, and the write
+stages, run heads, lanes, counters and tag check see the link as one that
+sends nothing.
+
+The rate check takes the same enable term as ``accept``. Without it, with
+back-to-back events, a link that is enabled in the first and disabled in the
+second, and that sends in the last cycle of the first window and the first
+cycle of the second, would set its rate flag, because the word before was
+accepted. ``window_enable`` has no reset. It is loaded in the first cycle of
+every window and read only inside a window, so its value before the first
+window after a reset never matters.
+
+The enable adds logic in front of the link unit register but no register
+stage. The latency L = 70, the event span of 64 cycles and the throughput of
+one stub per cycle on each of the four lanes are therefore those of release
+1.0 and do not move.
 
 The link unit counts the stubs of each sub-sector in the window. The count
 before a stub is that stub's run index, 0 to 31. A link sends at most 32
@@ -302,6 +326,13 @@ read, and no read has a side effect, so an access that a core reset makes the
 core repeat is harmless. The register map and the handshake are in the
 interface specification.
 
+From release 1.1 the register block also holds ``LINK_ENABLE`` in eight flops
+beside the phi offsets. It has its own write decode at 0x0C, takes bits 7:0 of
+the held write data, and is read back on bits 7:0. The held write data is the
+qualified data of the existing crossing, so the register adds no new crossing.
+The eight ``link_enable`` wires run to the link units along the route of the
+phi offsets, with less logic behind them.
+
 Clocks, resets and modes
 ------------------------
 
@@ -336,10 +367,10 @@ forwarding registers by their load enables.
 Sizes
 -----
 
-The cell count by unit comes from a hierarchical mapping of the RTL to the
-slow-corner RVT cells (``scripts/unit_sizes.tcl``, summed by
-``scripts/unit_sizes.py``). The flow's own flat synthesis gives 92,392 cells
-and 22,602 flip-flops for the same RTL.
+The cell count by unit is that of release 1.0. It comes from a hierarchical
+mapping of the RTL to the slow-corner RVT cells (``scripts/unit_sizes.tcl``,
+summed by ``scripts/unit_sizes.py``). The flow's own flat synthesis gives
+92,392 cells and 22,602 flip-flops for the same RTL.
 
 ==============  ======  ======  =======
 unit            copies  cells   flops
@@ -373,6 +404,11 @@ data mux maps to two or three gates, and the data paths are almost all
 multiplexers (run heads and FIFOs take 3.8 and 2.7 cells per stored bit). The
 plan also did not count the 64-bit output multiplexer of each of the 56 merge
 nodes. These cells are the data path that the function needs.
+
+The RTL of release 1.1 adds one flop to each link unit (``window_enable``)
+and eight to the register block (``LINK_ENABLE``), with their select and
+decode logic. The cells that the change adds to the routed block are counted
+by the ECO's own sign-off.
 
 Floorplan
 ---------

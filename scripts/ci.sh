@@ -41,6 +41,10 @@ finish() {
 # signoff prints SIGNOFF PARTIAL with exit 0 when every check it ran passed.
 start rtl signoff run signoff/menkib_srt.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_rtl
 start flow make global-place NUM_CORES=8
+
+# Release 1.1: the link-enable patches applied to copies, and the bench on the patched RTL
+start link-enable bash -c "make link-enable-sources && signoff run signoff/menkib_srt_link_enable.toml \
+    --only lock,design,bench -j 2 --out build/ci/signoff_link_enable"
 finish flow
 
 # The checks judge the legalized copy of the globally placed block.
@@ -55,7 +59,7 @@ else
     echo "FAIL placed, floorplan, floorplan-bad, early: no placed block"
     failed=$((failed + 4))
 fi
-finish rtl
+finish rtl link-enable
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

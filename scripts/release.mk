@@ -7,12 +7,22 @@ UNIT_BUILD ?= $(BUILD)/units
 
 .PHONY: signoff signoff-run unit-sizes
 
-# The whole chain from a clean checkout: GDS, the hand-off views, the signoff command, then our own checks.
-# The views come first, because signoff holds the committed views to the ones just written.
+# The whole chain from a clean checkout: the release 1.0 block to GDS, then its sign-off beside the
+# link-enable ECO of release 1.1, whose route runs alone first. The 1.1 views come before its sign-off,
+# because signoff holds the committed views to the ones just written. Each block gets our own checks.
+.PHONY: signoff-release-1.0 signoff-release-1.1
 signoff: eco
-	$(MAKE) views
+	$(MAKE) link-enable-route
+	$(MAKE) -j 2 --output-sync=target signoff-release-1.0 signoff-release-1.1
+
+signoff-release-1.0:
 	$(MAKE) signoff-run
-	$(MAKE) check-floorplan check-own check-own-bad check-views check-views-bad
+	$(MAKE) check-floorplan check-own check-own-bad
+
+signoff-release-1.1:
+	$(MAKE) link-enable-views
+	$(MAKE) link-enable-signoff-run
+	$(MAKE) link-enable-check-own link-enable-check-views link-enable-check-views-bad
 
 signoff-run:
 	$(SIGNOFF) run signoff/menkib_srt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -114,9 +124,10 @@ check-liberty-bad: $(LIBERTY_CHECK)/block_slow.txt
 # A sign-off run of the parasitics alone provides both before the views, so that the whole sign-off run
 # that follows can hold the committed views to these.
 VIEW_SIGNOFF ?= $(BUILD)/signoff/views
+VIEW_CONFIG ?= signoff/menkib_srt.toml
 
 $(VIEW_SIGNOFF)/parasitics/SS.spef $(VIEW_SIGNOFF)/parasitics/FF.spef &: $(VIEW_RESULTS)/6_final.odb
-	$(SIGNOFF) run signoff/menkib_srt.toml --only parasitics -j $(SIGNOFF_CORES) --out $(VIEW_SIGNOFF)
+	$(SIGNOFF) run $(VIEW_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(VIEW_SIGNOFF)
 
 HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_DIR)/menkib_srt_$(mode)_$(corner).sdc))
 handoff_mode = $(word 1,$(subst _, ,$1))

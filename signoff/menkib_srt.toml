@@ -104,40 +104,7 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map has no writable bit above 15; the port keeps its 32-bit width for the chip's register bus"
 
-# Hand-off views, written by make views before the signoff run
-
-[[rebuilt]]
-committed = "views/menkib_srt.lef"
-built = "build/views/menkib_srt.lef"
-
-[[rebuilt]]
-committed = "views/menkib_srt_slow.lib"
-built = "build/views/menkib_srt_slow.lib"
-
-[[rebuilt]]
-committed = "views/menkib_srt_typical.lib"
-built = "build/views/menkib_srt_typical.lib"
-
-[[rebuilt]]
-committed = "views/menkib_srt_fast.lib"
-built = "build/views/menkib_srt_fast.lib"
-
-[[rebuilt]]
-committed = "views/menkib_srt_func_slow.sdc"
-built = "build/views/menkib_srt_func_slow.sdc"
-
-[[rebuilt]]
-committed = "views/menkib_srt_func_fast.sdc"
-built = "build/views/menkib_srt_func_fast.sdc"
-
-[[rebuilt]]
-committed = "views/menkib_srt_shift_slow.sdc"
-built = "build/views/menkib_srt_shift_slow.sdc"
-
-[[rebuilt]]
-committed = "views/menkib_srt_shift_fast.sdc"
-built = "build/views/menkib_srt_shift_fast.sdc"
-
-[[rebuilt]]
-committed = "views/menkib_srt.pin_order"
-built = "build/views/menkib_srt.pin_order"
+# Hand-off views
+# views/ holds the views of release 1.1 (the link-enable ECO), which signoff/menkib_srt_link_enable.toml
+# holds to the rebuilt ones. Release 1.0's views stay in the repository at its commit, 752563c, so this
+# configuration has no [[rebuilt]] entries.

@@ -1,0 +1,144 @@
+# Release 1.1: the link-enable change as a functional ECO on the routed block of release 1.0
+# The RTL and testbench of release 1.0 stay as they are. Their patched copies, the resynthesized
+# netlist and every stage on the routed block are built under $(LINK_ENABLE).
+
+LINK_ENABLE ?= $(BUILD)/link_enable
+LINK_ENABLE_JSON = eco/design.json
+LINK_ENABLE_FLOW = $(LINK_ENABLE)/flow
+LINK_ENABLE_SYNTH = $(LINK_ENABLE_FLOW)/results/asap7/menkib_srt/base/1_2_yosys.v
+LINK_ENABLE_RESULTS = $(LINK_ENABLE)/results
+LINK_ENABLE_LOGS = $(LINK_ENABLE)/logs
+# The routed and signed-off block of release 1.0
+RELEASE_ODB ?= $(ECO_RESULTS)/6_final.odb
+RELEASE_DEF ?= $(ECO_RESULTS)/6_final.def
+
+.PHONY: link-enable-sources link-enable-synth
+
+# Patched copies of the RTL and of the testbench with its model
+LINK_ENABLE_SOURCES = $(LINK_ENABLE)/rtl/menkib_srt.sv $(LINK_ENABLE)/tb/menkib_srt_tb.sv
+link-enable-sources: $(LINK_ENABLE_SOURCES)
+
+$(LINK_ENABLE_SOURCES) &: $(wildcard rtl/*.sv tb/*.sv) design.json eco/link_enable_rtl.patch eco/link_enable_tb.patch
+	rm -rf $(LINK_ENABLE)/rtl $(LINK_ENABLE)/tb
+	mkdir -p $(LINK_ENABLE)
+	cp -r rtl tb design.json $(LINK_ENABLE)/
+	patch -p1 --no-backup-if-mismatch -d $(LINK_ENABLE) < eco/link_enable_rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(LINK_ENABLE) < eco/link_enable_tb.patch
+
+# The patched RTL through the synthesis of release 1.0, with its settings unchanged
+link-enable-synth: $(LINK_ENABLE_SYNTH)
+
+$(LINK_ENABLE_SYNTH): $(LINK_ENABLE_SOURCES) $(LINK_ENABLE_JSON) flow/config.mk
+	$(ORFS) DESIGN_JSON=$(abspath $(LINK_ENABLE_JSON)) WORK_HOME=$(LINK_ENABLE_FLOW) $(abspath $@)
+
+# Stages on the routed block of release 1.0, each in its own folder
+LINK_ENABLE_NETLIST = $(LINK_ENABLE)/netlist
+LINK_ENABLE_ROUTE = $(LINK_ENABLE)/route
+LINK_ENABLE_VARIANT = $(LINK_ENABLE_FLOW)/results/asap7/menkib_srt/link_enable
+LINK_ENABLE_ODB = $(LINK_ENABLE_VARIANT)/6_final.odb
+LINK_ENABLE_GDS = $(LINK_ENABLE_VARIANT)/6_final.gds
+LINK_ENABLE_CHAINS = $(LINK_ENABLE_NETLIST)/menkib_srt.scan_chains
+LINK_ENABLE_THREADS ?= 8
+# The route stage's peak memory, measured on a copy of the release 1.0 block (run 17), is well under half of
+# the machine, but no other route may run beside it.
+LINK_ENABLE_ROUTE_THREADS ?= 8
+
+.PHONY: link-enable-netlist link-enable-route link-enable-splice link-enable-finish link-enable
+
+link-enable: $(LINK_ENABLE_GDS)
+
+# Netlist patch, placement, clock and scan of the new cells
+link-enable-netlist: $(LINK_ENABLE_NETLIST)/patched.odb
+
+$(LINK_ENABLE_NETLIST)/patched.odb $(LINK_ENABLE_NETLIST)/patched.def $(LINK_ENABLE_NETLIST)/changed_nets.txt $(LINK_ENABLE_CHAINS) &: \
+		$(RELEASE_ODB) eco/link_enable_netlist.tcl
+	mkdir -p $(LINK_ENABLE_NETLIST) $(LINK_ENABLE_LOGS)
+	ECO_IN=$(RELEASE_ODB) ECO_OUT_DIR=$(LINK_ENABLE_NETLIST) ECO_CHAINS_IN=$(CHAIN_FILE) \
+	$(OPENROAD) -no_init -exit -threads $(LINK_ENABLE_THREADS) -log $(LINK_ENABLE_LOGS)/netlist.log eco/link_enable_netlist.tcl
+
+# Route of the changed nets alone, with every other net held as special wiring
+link-enable-route: $(LINK_ENABLE_ROUTE)/wires.def
+
+# Up to three rounds: a round that leaves violations frees the held nets beside them for the next.
+$(LINK_ENABLE_ROUTE)/wires.def: $(LINK_ENABLE_NETLIST)/patched.def $(LINK_ENABLE_NETLIST)/changed_nets.txt \
+		eco/link_enable_route.py eco/link_enable_wires.py | $(FLOW_VARS)
+	rm -rf $(LINK_ENABLE_ROUTE)
+	mkdir -p $(LINK_ENABLE_LOGS)
+	free=; for round in 1 2 3; do \
+		mkdir -p $(LINK_ENABLE_ROUTE)/$$round; \
+		ECO_DEF=$(LINK_ENABLE_NETLIST)/patched.def ECO_NETS=$(LINK_ENABLE_NETLIST)/changed_nets.txt ECO_FREE=$$free \
+		ECO_OUT_DIR=$(LINK_ENABLE_ROUTE)/$$round ECO_VARS=$(FLOW_VARS) ECO_THREADS=$(LINK_ENABLE_ROUTE_THREADS) \
+		/usr/bin/time -f "ECO route round $$round: %e s, peak %M kB" -a -o $(LINK_ENABLE_ROUTE)/resources.txt \
+			$(OPENROAD) -python -no_init -exit eco/link_enable_route.py > $(LINK_ENABLE_LOGS)/route_$$round.log 2>&1 || exit 1; \
+		grep "^ECO route" $(LINK_ENABLE_LOGS)/route_$$round.log; \
+		if grep -q "^ECO route: 0 violations" $(LINK_ENABLE_LOGS)/route_$$round.log; then \
+			cp $(LINK_ENABLE_ROUTE)/$$round/rerouted_nets.txt $(LINK_ENABLE_ROUTE)/rerouted_nets.txt; \
+			python3 eco/link_enable_wires.py $(LINK_ENABLE_ROUTE)/$$round/scratch_routed.def \
+				$(LINK_ENABLE_ROUTE)/rerouted_nets.txt $@ || exit 1; \
+			cat $(LINK_ENABLE_ROUTE)/resources.txt; exit 0; \
+		fi; \
+		free=$(LINK_ENABLE_ROUTE)/$$round/free_next.txt; \
+	done; echo "ECO route: violations left after three rounds"; cat $(LINK_ENABLE_ROUTE)/resources.txt; exit 1
+
+# The wiring spliced into the patched block and the gaps filled, as the flow's fill stage of a variant
+link-enable-splice: $(LINK_ENABLE_VARIANT)/6_1_fill.odb
+
+$(LINK_ENABLE_VARIANT)/6_1_fill.odb: $(LINK_ENABLE_NETLIST)/patched.odb $(LINK_ENABLE_ROUTE)/wires.def eco/link_enable_splice.tcl
+	mkdir -p $(LINK_ENABLE_VARIANT)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(LINK_ENABLE_VARIANT)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(LINK_ENABLE_VARIANT)/5_route.sdc
+	ECO_IN=$(LINK_ENABLE_NETLIST)/patched.odb ECO_NETS=$(LINK_ENABLE_ROUTE)/rerouted_nets.txt ECO_WIRES=$(LINK_ENABLE_ROUTE)/wires.def \
+	ECO_VARS=$(FLOW_VARS) ECO_OUT=$@ \
+	$(OPENROAD) -no_init -exit -threads $(LINK_ENABLE_THREADS) -log $(LINK_ENABLE_LOGS)/splice.log eco/link_enable_splice.tcl
+
+# Final report, netlist and GDS of the variant
+link-enable-finish: $(LINK_ENABLE_GDS)
+
+$(LINK_ENABLE_GDS): $(LINK_ENABLE_VARIANT)/6_1_fill.odb
+	$(ORFS_ROUTE) DESIGN_JSON=$(abspath $(LINK_ENABLE_JSON)) WORK_HOME=$(LINK_ENABLE_FLOW) FLOW_VARIANT=link_enable \
+		do-6_report do-6_final.sdc do-gds
+
+# Hand-off views of the release 1.1 block and their checks, as for release 1.0 (scripts/release.mk)
+LINK_ENABLE_VIEW_VARS = VIEW_RESULTS=$(LINK_ENABLE_VARIANT) VIEW_DIR=$(LINK_ENABLE)/views \
+	VIEW_SIGNOFF=$(BUILD)/signoff/link_enable_views VIEW_CONFIG=signoff/menkib_srt_link_enable.toml \
+	LIBERTY_CHECK=$(LINK_ENABLE)/liberty_check HANDOFF_CHECK=$(LINK_ENABLE)/handoff_check LEF_BAD=$(LINK_ENABLE)/lef_bad
+
+.PHONY: link-enable-views link-enable-check-views link-enable-check-views-bad
+link-enable-views: $(LINK_ENABLE_GDS) $(LINK_ENABLE_SYNTH)
+	$(MAKE) views $(LINK_ENABLE_VIEW_VARS)
+
+link-enable-check-views:
+	$(MAKE) check-views $(LINK_ENABLE_VIEW_VARS)
+
+link-enable-check-views-bad:
+	$(MAKE) check-views-bad $(LINK_ENABLE_VIEW_VARS)
+
+# Own checks of the release 1.1 block: scan shift through every chain with the new flops, four-state
+# simulation of the patched RTL and its netlist, SLVT share and the bus plan
+LINK_ENABLE_OWN = $(LINK_ENABLE)/own
+
+.PHONY: link-enable-check-own
+link-enable-check-own: $(CELL_MODELS) $(LINK_ENABLE_SOURCES)
+	tclsh scripts/scan_shift_sim.tcl -netlist $(LINK_ENABLE_VARIANT)/6_final.v -chains $(LINK_ENABLE_CHAINS) \
+		-cells $(CELL_MODELS) -sram $(SRAM_MODEL) -work $(LINK_ENABLE_OWN)/scan_shift
+	tclsh scripts/four_state_sim.tcl -source rtl -root $(LINK_ENABLE) -cells $(CELL_MODELS) -sram $(SRAM_MODEL) \
+		-work $(LINK_ENABLE_OWN)/four_state
+	tclsh scripts/four_state_sim.tcl -source netlist -netlist $(LINK_ENABLE_SYNTH) -cells $(CELL_MODELS) \
+		-sram $(SRAM_MODEL) -work $(LINK_ENABLE_OWN)/four_state
+	VT_INPUT=$(LINK_ENABLE_ODB) $(OPENROAD) -no_init -exit -threads $(OWN_THREADS) scripts/check_vt_share.tcl
+	mkdir -p $(LINK_ENABLE_OWN)/bus_plan
+	BUS_PLAN_ODB=$(LINK_ENABLE_ODB) BUS_PLAN_OUT=$(LINK_ENABLE_OWN)/bus_plan/bus_plan.rst BUS_PLAN_ROUTED=$(BUS_PLAN_ROUTED) \
+		BUS_PLAN_COMMITTED=$(BUS_PLAN_DOC) \
+		$(OPENROAD) -no_init -exit -threads $(OWN_THREADS) scripts/bus_plan.tcl
+
+# Floorplan picture of the release 1.1 block for the README: lane tiles, SRAMs and link units
+.PHONY: link-enable-image
+link-enable-image:
+	mkdir -p doc/images $(LINK_ENABLE_LOGS)
+	IMAGE_ODB=$(LINK_ENABLE_ODB) IMAGE_FILE=doc/images/menkib_srt_floorplan.png IMAGE_VIEW=units \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(LINK_ENABLE_LOGS)/layout_image.log flow/scripts/layout_image.tcl
+
+# Sign-off of the release 1.1 block
+.PHONY: link-enable-signoff-run
+link-enable-signoff-run: $(LINK_ENABLE_SYNTH)
+	$(SIGNOFF) run signoff/menkib_srt_link_enable.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
