@@ -283,8 +283,9 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        built, and it never runs beside another route.
      - trial route of the changed nets on a copy of the release 1.0 block,
        with its peak memory and time (run 17,
-       ``runs/17-link-enable-route.rst``), then the ECO's whole sign-off
-       (run 18, ``runs/18-link-enable-signoff.rst``). Not run yet.
+       ``runs/17-link-enable-route.rst``: two rounds, 0 violations, peak
+       21.3 GB, 36 min), then the ECO's whole sign-off (run 18,
+       ``runs/18-link-enable-signoff.rst``).
    * - E2
      - Copying the fan-in cones of the changed registers, the usual form of
        a functional netlist patch, takes in every flop that depends on
@@ -322,10 +323,16 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        (under the clock tree). The patch removes at least the gates that it
        replaces.
      - medium
-     - The removed cells are listed under ``except`` in the ``[frozen]``
-       table, with the reason that they are dead after the patch.
-     - the ``[frozen]`` table of the ECO's sign-off, with the removed cells
-       listed under ``except``. Not run yet.
+     - The patch inserts its gates between a net's driver and its loads, or
+       in front of one load, so it removes no cell and a gate that is dead
+       after the patch does not arise. The ``[frozen]`` table lists the
+       sixteen added flops under ``except`` with that reason, and the size
+       goals hold cells removed and cells moved at 0. The fill cells under
+       the new cells are replaced, which the placement item does not count.
+     - the ``[frozen]`` table and the goals of the ECO's sign-off. On the
+       trial of run 17 the check counted 98 cells added and none removed or
+       moved, and failed only the clock-tree item on the sixteen flops
+       before they were listed.
    * - E5
      - Events N and N+1 back to back, link 3 disabled for N+1 by a write
        taken in event cycle 40 of N, and link 3 sending in pin cycles 63 and
@@ -336,5 +343,6 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
      - low
      - The rate check takes the same enable term as the acceptance
        (specification, Link unit).
-     - bench ``enable_timing``, a disabled link sending back to back across
-       an event boundary. Not run yet.
+     - bench ``enable_timing`` (run ``+test=skew +seed=4 +then=enable_timing``),
+       a disabled link sending back to back across an event boundary. It
+       passes on the patched RTL and fails on release 1.0's.

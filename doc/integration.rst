@@ -282,15 +282,21 @@ chains      clock         flops each  scan ports
 15          ``reg_clk``   89          ``scan_in[15]``, ``scan_out[15]``
 ==========  ============  ==========  =====================
 
+In release 1.1 the ECO inserts its sixteen flops into chains 3 to 7, each
+just ahead of the nearest chain flop. Those chains then hold 1,502, 1,504,
+1,508, 1,504 and 1,502 flops, the others keep their lengths, and a full load
+takes 1,508 ``clk`` cycles.
+
 The chain order is written by the flow into ``menkib_srt.scan_chains`` beside
-the final database (flop, chain and position). The scan flops have only an
+the final database (flop, chain and position), and for release 1.1 by the ECO
+into ``build/link_enable/netlist/menkib_srt.scan_chains``. The scan flops have only an
 inverting output, so a chain of odd length inverts its pattern.
 
 To shift, hold ``scan_en`` high, keep ``rst_n`` and ``reg_rst_n`` high, and
 run both clocks at 100 MHz. Drive ``scan_in`` and sample ``scan_out`` away
 from the rising edge of the chain's clock (the project's scan shift
 simulation drives and samples on the falling edge). A full load takes 1,501
-``clk`` cycles. The clock gates take their test enable from ``scan_en``, so
+``clk`` cycles in release 1.0. The clock gates take their test enable from ``scan_en``, so
 every flop shifts. The block is timed in the shift mode with the scan ports'
 budgets of 400 ps against the same mean clock arrival. The ``func`` models
 carry the setup, hold and clock-to-output arcs of every scan port, so the

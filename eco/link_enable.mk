@@ -6,7 +6,6 @@ LINK_ENABLE ?= $(BUILD)/link_enable
 LINK_ENABLE_JSON = eco/design.json
 LINK_ENABLE_FLOW = $(LINK_ENABLE)/flow
 LINK_ENABLE_SYNTH = $(LINK_ENABLE_FLOW)/results/asap7/menkib_srt/base/1_2_yosys.v
-LINK_ENABLE_RESULTS = $(LINK_ENABLE)/results
 LINK_ENABLE_LOGS = $(LINK_ENABLE)/logs
 # The routed and signed-off block of release 1.0
 RELEASE_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -28,8 +27,10 @@ $(LINK_ENABLE_SOURCES) &: $(wildcard rtl/*.sv tb/*.sv) design.json eco/link_enab
 # The patched RTL through the synthesis of release 1.0, with its settings unchanged
 link-enable-synth: $(LINK_ENABLE_SYNTH)
 
+# The flow's synthesis rules do not follow the Verilog files, so a changed patch starts from an empty folder.
 $(LINK_ENABLE_SYNTH): $(LINK_ENABLE_SOURCES) $(LINK_ENABLE_JSON) flow/config.mk
-	$(ORFS) DESIGN_JSON=$(abspath $(LINK_ENABLE_JSON)) WORK_HOME=$(LINK_ENABLE_FLOW) $(abspath $@)
+	rm -rf $(LINK_ENABLE_FLOW)/results/asap7/menkib_srt/base $(LINK_ENABLE_FLOW)/objects/asap7/menkib_srt/base
+	$(ORFS) DESIGN_JSON=$(abspath $(LINK_ENABLE_JSON)) WORK_HOME=$(LINK_ENABLE_FLOW) $@
 
 # Stages on the routed block of release 1.0, each in its own folder
 LINK_ENABLE_NETLIST = $(LINK_ENABLE)/netlist

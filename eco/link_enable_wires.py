@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Write the NETS section of the scratch route's DEF as a DEF of its own.
 
-link_enable_route.py leaves only the changed nets as regular nets, so the NETS section of its DEF holds
-their wiring and nothing else. Stops, writing nothing, unless that section names every changed net
-exactly once and no other net.
+link_enable_route.py leaves only the rerouted nets as regular nets with wires, so the NETS section of
+its DEF holds their wiring, besides nets that had no wire in release 1.0 either (single-pin nets), which
+are left out. Stops, writing nothing, unless that section names every rerouted net exactly once and
+every other net in it is without wiring.
 
 Usage: link_enable_wires.py ROUTED.def CHANGED_NETS.txt OUT.def
 """
@@ -12,9 +13,11 @@ import sys
 
 def main(routed_path, changed_path, out_path):
     changed = [line.strip() for line in open(changed_path) if line.strip()]
+    wanted = set(changed)
     header = []
     body = []
     names = []
+    current = None
     in_nets = False
     for line in open(routed_path):
         if not in_nets:
@@ -27,14 +30,18 @@ def main(routed_path, changed_path, out_path):
             break
         stripped = line.strip()
         if stripped.startswith('- '):
-            names.append(stripped.split()[1])
-        body.append(line.rstrip('\n'))
+            current = stripped.split()[1]
+            if current in wanted:
+                names.append(current)
+        if current in wanted:
+            body.append(line.rstrip('\n'))
+        elif 'ROUTED' in line or 'FIXED' in line or 'COVER' in line:
+            sys.exit(f'{routed_path}: net {current} has wiring but is not in {changed_path}')
     if not in_nets:
         sys.exit(f'{routed_path}: no NETS section')
     if sorted(names) != sorted(changed) or len(set(names)) != len(names):
-        missing = sorted(set(changed) - set(names))
-        extra = sorted(set(names) - set(changed))
-        sys.exit(f'{routed_path}: NETS does not match {changed_path}: missing {missing[:5]}, extra {extra[:5]}')
+        missing = sorted(wanted - set(names))
+        sys.exit(f'{routed_path}: NETS misses {len(missing)} nets of {changed_path}, first {missing[:5]}')
     with open(out_path, 'w') as out:
         out.write('\n'.join(header) + '\n')
         out.write(f'NETS {len(names)} ;\n')

@@ -8,7 +8,7 @@ design = "eco/design.json"
 # the equivalence check of the patched block.
 [vars]
 synth = "build/link_enable/flow/results/asap7/menkib_srt/base"
-results = "build/link_enable/results"
+results = "build/link_enable/flow/results/asap7/menkib_srt/link_enable"
 release = "build/flow/results/asap7/menkib_srt/eco"
 
 [files]
