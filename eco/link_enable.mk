@@ -60,26 +60,36 @@ $(LINK_ENABLE_NETLIST)/patched.odb $(LINK_ENABLE_NETLIST)/patched.def $(LINK_ENA
 # Route of the changed nets alone, with every other net held as special wiring
 link-enable-route: $(LINK_ENABLE_ROUTE)/wires.def
 
-# Up to three rounds: a round that leaves violations frees the held nets beside them for the next.
-$(LINK_ENABLE_ROUTE)/wires.def: $(LINK_ENABLE_NETLIST)/patched.def $(LINK_ENABLE_NETLIST)/changed_nets.txt \
-		eco/link_enable_route.py eco/link_enable_wires.py | $(FLOW_VARS)
+# Rounds until the spliced wiring is clean: each round routes the changed nets and the held nets freed so
+# far, the router's rule check runs on it once spliced, and the held nets named in a violation that
+# touches the round are freed for the next. At most four rounds.
+$(LINK_ENABLE_ROUTE)/wires.def: $(LINK_ENABLE_NETLIST)/patched.def $(LINK_ENABLE_NETLIST)/patched.odb \
+		$(LINK_ENABLE_NETLIST)/changed_nets.txt eco/link_enable_route.py eco/link_enable_wires.py \
+		eco/link_enable_check.tcl eco/link_enable_free.py | $(FLOW_VARS)
 	rm -rf $(LINK_ENABLE_ROUTE)
-	mkdir -p $(LINK_ENABLE_LOGS)
-	free=; for round in 1 2 3; do \
-		mkdir -p $(LINK_ENABLE_ROUTE)/$$round; \
-		ECO_DEF=$(LINK_ENABLE_NETLIST)/patched.def ECO_NETS=$(LINK_ENABLE_NETLIST)/changed_nets.txt ECO_FREE=$$free \
-		ECO_OUT_DIR=$(LINK_ENABLE_ROUTE)/$$round ECO_VARS=$(FLOW_VARS) ECO_THREADS=$(LINK_ENABLE_ROUTE_THREADS) \
+	mkdir -p $(LINK_ENABLE_LOGS) $(LINK_ENABLE_ROUTE)
+	touch $(LINK_ENABLE_ROUTE)/free_0.txt
+	for round in 1 2 3 4; do \
+		dir=$(LINK_ENABLE_ROUTE)/$$round; mkdir -p $$dir; \
+		ECO_DEF=$(LINK_ENABLE_NETLIST)/patched.def ECO_NETS=$(LINK_ENABLE_NETLIST)/changed_nets.txt \
+		ECO_CELLS=$(LINK_ENABLE_NETLIST)/new_cells.txt ECO_FREE=$(LINK_ENABLE_ROUTE)/free_$$((round - 1)).txt \
+		ECO_OUT_DIR=$$dir ECO_VARS=$(FLOW_VARS) ECO_THREADS=$(LINK_ENABLE_ROUTE_THREADS) \
 		/usr/bin/time -f "ECO route round $$round: %e s, peak %M kB" -a -o $(LINK_ENABLE_ROUTE)/resources.txt \
 			$(OPENROAD) -python -no_init -exit eco/link_enable_route.py > $(LINK_ENABLE_LOGS)/route_$$round.log 2>&1 || exit 1; \
 		grep "^ECO route" $(LINK_ENABLE_LOGS)/route_$$round.log; \
-		if grep -q "^ECO route: 0 violations" $(LINK_ENABLE_LOGS)/route_$$round.log; then \
-			cp $(LINK_ENABLE_ROUTE)/$$round/rerouted_nets.txt $(LINK_ENABLE_ROUTE)/rerouted_nets.txt; \
-			python3 eco/link_enable_wires.py $(LINK_ENABLE_ROUTE)/$$round/scratch_routed.def \
-				$(LINK_ENABLE_ROUTE)/rerouted_nets.txt $@ || exit 1; \
-			cat $(LINK_ENABLE_ROUTE)/resources.txt; exit 0; \
+		python3 eco/link_enable_wires.py $$dir/scratch_routed.def $$dir/rerouted_nets.txt $$dir/wires.def || exit 1; \
+		ECO_IN=$(LINK_ENABLE_NETLIST)/patched.odb ECO_NETS=$$dir/rerouted_nets.txt ECO_WIRES=$$dir/wires.def \
+		ECO_CHECK_OUT=$$dir/check.rpt \
+		/usr/bin/time -f "ECO check round $$round: %e s, peak %M kB" -a -o $(LINK_ENABLE_ROUTE)/resources.txt \
+			$(OPENROAD) -no_init -exit -threads $(LINK_ENABLE_ROUTE_THREADS) -log $(LINK_ENABLE_LOGS)/check_$$round.log \
+			eco/link_enable_check.tcl > /dev/null || exit 1; \
+		if python3 eco/link_enable_free.py $$dir/check.rpt $$dir/rerouted_nets.txt $(LINK_ENABLE_NETLIST)/new_cells.txt \
+				$$dir/free_next.txt $(LINK_ENABLE_ROUTE)/free_$$((round - 1)).txt $(LINK_ENABLE_ROUTE)/free_$$round.txt \
+			&& grep -q "^ECO route: 0 violations" $(LINK_ENABLE_LOGS)/route_$$round.log; then \
+			cp $$dir/rerouted_nets.txt $(LINK_ENABLE_ROUTE)/rerouted_nets.txt; \
+			cp $$dir/wires.def $@; cat $(LINK_ENABLE_ROUTE)/resources.txt; exit 0; \
 		fi; \
-		free=$(LINK_ENABLE_ROUTE)/$$round/free_next.txt; \
-	done; echo "ECO route: violations left after three rounds"; cat $(LINK_ENABLE_ROUTE)/resources.txt; exit 1
+	done; echo "ECO route: violations left after four rounds"; cat $(LINK_ENABLE_ROUTE)/resources.txt; exit 1
 
 # The wiring spliced into the patched block and the gaps filled, as the flow's fill stage of a variant
 link-enable-splice: $(LINK_ENABLE_VARIANT)/6_1_fill.odb

@@ -132,6 +132,32 @@ proc nearest {tree polarity point} {
   return $best
 }
 
+# The tree net of the wanted polarity with the fewest pins among those whose driver is within a radius
+# of a point, else the nearest. A tap on a net routes the whole net again, so a small net is cheaper.
+proc lightest {tree polarity point radius} {
+  set best ""
+  set best_pins 0
+  foreach entry $tree {
+    lassign $entry net net_polarity
+    if {$net_polarity != $polarity} {
+      continue
+    }
+    set iterm [driver $net]
+    if {$iterm eq "" || [distance [center [$iterm getInst]] $point] > $radius} {
+      continue
+    }
+    set pins [llength [$net getITerms]]
+    if {$best eq "" || $pins < $best_pins} {
+      set best $net
+      set best_pins $pins
+    }
+  }
+  if {$best eq ""} {
+    return [nearest $tree $polarity $point]
+  }
+  return $best
+}
+
 # Edits
 # Each net whose connections change is recorded, and loses its wire before the route stage.
 set changed_nets [dict create]
@@ -243,7 +269,7 @@ proc cell_name {base vt} {
 set request_sync [instance {u_regs.u_request_sync.q$_DFF_P_}]
 set ack_core [instance {u_regs.ack_core$_SDFFE_PN0P_}]
 set we_held [instance {u_port.we_held$_DFFE_PP_}]
-set regs_point [center [instance {u_regs.rdata_core\[0\]$_SDFFCE_PN0P_}]]
+set reset_pins {}
 
 # Address 0x0C from the inverted outputs of addr_held
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -258,18 +284,21 @@ set bits_1_0 [cell link_enable_decode_low AND2x2_ASAP7_75t_$vt \
 set address_match [cell link_enable_decode AND3x1_ASAP7_75t_$vt \
   [list A $high_zero B $bits_3_2 C $bits_1_0] link_enable_address]
 
-# Access as in the register block: the synchronized request, no acknowledge yet and no reset
-set reset_near_regs [nearest $reset_tree 0 $regs_point]
-set request_clear [cell link_enable_request NOR2x1_ASAP7_75t_$vt \
-  [list A [pin_net $request_sync QN] B $reset_near_regs] link_enable_request]
-set access_inverted [cell link_enable_access NAND3x1_ASAP7_75t_$vt \
-  [list A $request_clear B [pin_net $ack_core QN] C $address_match] link_enable_access_n]
-set write_enable [cell link_enable_write NOR2x1_ASAP7_75t_$vt \
-  [list A $access_inverted B [pin_net $we_held QN]] link_enable_write]
-set write_inverted [cell link_enable_write_n INVx1_ASAP7_75t_$vt [list A $write_enable] link_enable_write_n]
+# Access as in the register block: the synchronized request, no acknowledge yet and address 0x0C. The
+# write needs no reset term, because the reset forces the next value anyway; the read does, because a
+# read in reset must leave the read data alone.
+set request_inverted [pin_net $request_sync QN]
+set match_inverted [cell link_enable_match NAND2x1_ASAP7_75t_$vt \
+  [list A [pin_net $ack_core QN] B $address_match] link_enable_match_n]
+set write_enable [cell link_enable_write NOR3x2_ASAP7_75t_$vt \
+  [list A $request_inverted B [pin_net $we_held QN] C $match_inverted] link_enable_write]
+set write_inverted [cell link_enable_write_n OR3x2_ASAP7_75t_$vt \
+  [list A $request_inverted B [pin_net $we_held QN] C $match_inverted] link_enable_write_n]
 set we_true [cell link_enable_we INVx1_ASAP7_75t_$vt [list A [pin_net $we_held QN]] link_enable_we]
-set read_inverted [cell link_enable_read_n OR2x2_ASAP7_75t_$vt \
-  [list A $access_inverted B $we_true] link_enable_read_n]
+set read_blocked [cell link_enable_read_reset OR2x2_ASAP7_75t_$vt [list A $match_inverted] link_enable_read_reset]
+set read_inverted [cell link_enable_read_n OR3x2_ASAP7_75t_$vt \
+  [list A $request_inverted B $we_true C $read_blocked] link_enable_read_n]
+lappend reset_pins [[$block findInst link_enable_read_reset] findITerm B]
 
 # Register flops: reset to 1, loaded with wdata_held on a write to 0x0C. The next value is
 # rst | (write ? wdata : link_enable), built from the flops' inverted outputs.
@@ -287,8 +316,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set data_inverted [pin_net [instance "u_port.wdata_held\\\[$bit\\\]\$_DFFE_PP_"] QN]
   set kept [cell "link_enable_hold_$bit" AOI22x1_ASAP7_75t_$vt \
     [list A1 $write_enable A2 $data_inverted B1 $write_inverted B2 $enable_inverted($bit)] "link_enable_hold_$bit"]
-  set next [cell "link_enable_next_$bit" OR2x2_ASAP7_75t_$vt \
-    [list A $kept B $reset_near_regs] "link_enable_next_$bit"]
+  set next [cell "link_enable_next_$bit" OR2x2_ASAP7_75t_$vt [list A $kept] "link_enable_next_$bit"]
+  lappend reset_pins [[$block findInst "link_enable_next_$bit"] findITerm B]
   attach [$flop findITerm D] $next
 
   # Read data: an OR into bit 0 to 7, since 0x0C read 0 in release 1.0
@@ -306,7 +335,7 @@ for {set link 0} {$link < 8} {incr link} {
   set link_point [center $offset_flop]
 
   # window_first from the nearest net of its tree, and its inverse from a new inverter
-  set first_true [nearest $window_first_tree 0 $link_point]
+  set first_true [lightest $window_first_tree 0 $link_point [expr {30 * $units}]]
   set first_inverted [cell "link_enable_first_n_$link" INVx1_ASAP7_75t_$vt_fast [list A $first_true] "link_enable_first_n_$link"]
 
   # Held enable: enabled = window_first ? link_enable : window_enable, and the flop holds it
@@ -351,8 +380,10 @@ global_connect
 puts "ECO netlist: [llength $new_cells] new cells"
 
 # Placement
-# Each new cell starts at the mean of the existing cells it connects to, or, with none, of the new cells
-# it connects to, in a few rounds so that chains of new cells settle. The fill cells are taken out,
+# Each new cell starts at the mean of the cells it connects to over nets of at most six pins, and of the
+# new cells it connects to, in a few rounds so that chains of new cells settle. Wide nets (reset,
+# address, scan enable) would pull a cell across the die, so they count only where a cell has nothing
+# else. The fill cells are taken out,
 # every other cell is fixed while the new cells are legalized with a site of padding on each side for
 # pin access, and the fill cells that the new cells do not overlap go back unchanged.
 set is_new [dict create]
@@ -362,26 +393,33 @@ foreach inst $new_cells {
 set targets [dict create]
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_cells {
-    set old_points {}
-    set new_points {}
+    set points {}
+    set wide_points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
+      set wide [expr {[llength [$net getITerms]] > 6}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} {
           continue
         }
         if {![dict exists $is_new [$neighbour getName]]} {
-          lappend old_points [center $neighbour]
+          if {$wide} {
+            lappend wide_points [center $neighbour]
+          } else {
+            lappend points [center $neighbour]
+          }
         } elseif {[dict exists $targets [$neighbour getName]]} {
-          lappend new_points [dict get $targets [$neighbour getName]]
+          lappend points [dict get $targets [$neighbour getName]]
         }
       }
     }
-    set points [expr {$old_points ne {} ? $old_points : $new_points}]
+    if {$points eq {}} {
+      set points $wide_points
+    }
     if {$points eq {}} {
       if {$round == 3} {
         error "ECO: [$inst getName] connects to no placed cell"
@@ -457,7 +495,16 @@ foreach entry $spacers {
 }
 puts "ECO placement: [llength $spacers] fill cells taken out, $restored put back, [llength $removed_spacers] overlapped by new cells"
 
-# Clock: each new flop on the nearest leaf of the register tree that no clock gate drives
+# Reset: each reset pin of a new cell from the nearest net of the reset tree
+foreach iterm $reset_pins {
+  set net [lightest $reset_tree 0 [center [$iterm getInst]] [expr {30 * $units}]]
+  attach $iterm $net
+  puts "ECO reset: [[$iterm getInst] getName] on [$net getName]"
+}
+
+# Clock: each new flop on the nearest leaf of the register tree that no clock gate drives and that
+# clocks no input port register. Its wire is routed again, which moves the arrival at its sinks by a
+# few picoseconds, and the port registers have the least hold margin of the block.
 proc gated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -475,9 +522,40 @@ proc gated {net} {
   }
   return 1
 }
+proc port_register {inst} {
+  foreach pin {D SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return 1
+        }
+      }
+      set source [driver $net]
+      if {$source eq "" || ![is_repeater [$source getInst]]} {
+        break
+      }
+      set net [pin_net [$source getInst] A]
+    }
+  }
+  return 0
+}
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_*_clk_regs [$net getName]] && ![gated $net]} {
+  if {![string match clknet_leaf_*_clk_regs [$net getName]] || [gated $net]} {
+    continue
+  }
+  set ports 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [port_register [$iterm getInst]]} {
+      incr ports
+    }
+  }
+  if {$ports == 0} {
     lappend leaves [list $net [center [[driver $net] getInst]]]
   }
 }
@@ -497,7 +575,9 @@ foreach flop $new_flops {
   puts "ECO clock: [$flop getName] on [[lindex $best 0] getName], [expr {[distance [lindex $best 1] $point] / double($units)}] um from its driver"
 }
 
-# Scan: each new flop goes into a clk chain (0 to 14) just ahead of the nearest chain flop
+# Scan: each new flop goes into a clk chain (0 to 14) just ahead of the nearest chain flop, and takes
+# its scan enable from a small net of the scan_en buffer tree nearby
+set scan_enable_tree [tree [[$block findBTerm scan_en] getNet]]
 set stream [open $::env(ECO_CHAINS_IN)]
 set chains [dict create]
 while {[gets $stream line] >= 0} {
@@ -510,20 +590,34 @@ while {[gets $stream line] >= 0} {
   dict lappend chains $chain $name
 }
 close $stream
+# A chain flop on the new flop's clock leaf, whose chain predecessor is on it too, is preferred, so that
+# neither new scan path crosses between leaves.
 foreach flop $new_flops {
   set point [center $flop]
+  set leaf [pin_net $flop CLK]
   set best ""
   dict for {chain names} $chains {
     if {$chain == 15} {
       continue
     }
+    set previous ""
     foreach name $names {
+      set candidate $previous
+      set previous $name
       if {[dict exists $is_new $name]} {
         continue
       }
-      set here [distance [center [instance $name]] $point]
-      if {$best eq "" || $here < [lindex $best 2]} {
-        set best [list $chain $name $here]
+      set inst [instance $name]
+      set rank 2
+      if {[pin_net $inst CLK] eq $leaf} {
+        set rank 1
+        if {$candidate ne "" && [pin_net [instance $candidate] CLK] eq $leaf} {
+          set rank 0
+        }
+      }
+      set here [distance [center $inst] $point]
+      if {$best eq "" || $rank < [lindex $best 3] || ($rank == [lindex $best 3] && $here < [lindex $best 2])} {
+        set best [list $chain $name $here $rank]
       }
     }
   }
@@ -531,12 +625,12 @@ foreach flop $new_flops {
   set next [instance $next_name]
   set scan_net [pin_net $next SI]
   attach [$flop findITerm SI] $scan_net
-  attach [$flop findITerm SE] [pin_net $next SE]
+  attach [$flop findITerm SE] [lightest $scan_enable_tree 0 $point [expr {30 * $units}]]
   attach [$next findITerm SI] [pin_net $flop QN]
   set names [dict get $chains $chain]
   set index [lsearch -exact $names $next_name]
   dict set chains $chain [linsert $names $index [$flop getName]]
-  puts "ECO scan: [$flop getName] into chain $chain ahead of $next_name"
+  puts "ECO scan: [$flop getName] into chain $chain ahead of $next_name (rank [lindex $best 3])"
 }
 set stream [open $out_dir/menkib_srt.scan_chains w]
 puts $stream "# Generated by eco/link_enable_netlist.tcl: chain, position from scan_in, flop"
