@@ -283,9 +283,12 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        built, and it never runs beside another route.
      - trial route of the changed nets on a copy of the release 1.0 block,
        with its peak memory and time (run 17,
-       ``runs/17-link-enable-route.rst``: two rounds, 0 violations, peak
-       21.3 GB, 36 min), then the ECO's whole sign-off (run 18,
-       ``runs/18-link-enable-signoff.rst``).
+       ``runs/17-link-enable-route.rst``: two rounds, 0 router violations,
+       peak 21.3 GB, 36 min), then the ECO's whole sign-off (run 18,
+       ``runs/18-link-enable-signoff.rst``). Open: the sign-off found
+       corner and end-of-line spacing violations and shorts against held
+       wires, which the router does not check against special wiring; the
+       memory bound held.
    * - E2
      - Copying the fan-in cones of the changed registers, the usual form of
        a functional netlist patch, takes in every flop that depends on
@@ -304,7 +307,10 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        (``signoff/menkib_srt_link_enable.toml``) against the resynthesized
        patched RTL, its size figures (cells added, cells moved) against the
        configuration's goals, and setup at SS on the ``run_count`` paths.
-       Not run yet.
+       Run 18: equivalence 6 of 6 and the size goals (98 cells added, none
+       moved or removed) passed; setup at SS failed on the new register's
+       reset path (-254 ps), and the ``run_count`` paths were not judged
+       apart from it.
    * - E3
      - The register test of release 1.0 reads every address from 0x00 to
        0x2F against the model and writes all ones to a list of unmapped
@@ -316,7 +322,8 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        0x0C from the unmapped list. Every other test of release 1.0 runs
        unchanged.
      - the bench of release 1.0 on the patched RTL and on both netlists of
-       the ECO (gate simulation in the ECO's sign-off). Not run yet.
+       the ECO (gate simulation in the ECO's sign-off). Run 18: bench and
+       gate simulation (24 of 24) passed.
    * - E4
      - The ``[frozen]`` check fails its placement item for every start cell
        that is moved or removed, and the plan listed only the added flops

@@ -85,7 +85,10 @@ Not checked here
 ----------------
 
 This run judged the route by the detailed router's own count. Timing, DRC,
-LVS, antennas and the rest are the ECO's whole sign-off (run 18).
+LVS, antennas and the rest are the ECO's whole sign-off (run 18), which
+found that this count is blind to corner and end-of-line spacing against
+held special wiring, and to held M2 wires over the new scan flops: the
+"clean" route of round 2 gave shorts and spacing violations there.
 
 A clean clone of commit ffe23b1 rebuilt release 1.0 to placement beside this
 run (CI and then ``make place``): its synthesized netlist and placed

@@ -69,3 +69,56 @@ Fixes for the next attempt
   within 30 um.
 * Each new flop goes into its chain between two flops of its own clock leaf,
   and only on a leaf that clocks no input port register.
+
+Attempt 2: route rounds
+-----------------------
+
+The netlist stage of commit 7cd0f8b changed 174 nets. The route stage of
+that commit added 73 held nets with metal over the 17 new cells that have M2
+shapes (the scan flops and one gate) and routed 247 nets in round 1. The
+router's own count ended at 8 violations, but the rule check of the spliced
+round found 136 violations that touch the round's nets or cells (corner
+spacing 104, end-of-line keep-out 18, shorts 8, metal spacing 4, end-of-line
+spacing 2), with 113 held nets named in them::
+
+    ECO route: 8 violations, 8 held nets named in them (1028 s)
+    ECO free: 136 violations touch the round, 113 held nets in them, 113 nets to free in the next round
+
+Round 2 routed 360 nets, and the router stayed at 16 violations from its
+eighth iteration; it was stopped before its rule check. The counts did not
+fall from round to round, so freeing the named nets does not converge: each
+round's new wires meet new held neighbours, and the router does not see the
+corner and end-of-line rules against any of them.
+
+One more trial drew every held line end and via metal 20 nm longer along its
+track in the scratch session, so that the side spacing that the router does
+check would keep new wires away. Round 1 then ended at 32 router violations
+after 1,736 s, and the rule check still found 146 violations touching the
+round (corner spacing 109). The stretch did not help, and the committed
+stage does not use it.
+
+=================================  ==========  ========  ================
+round                              nets        peak      wall time
+=================================  ==========  ========  ================
+attempt 2, round 1                 247         15.4 GB   1,032 s
+attempt 2, rule check of round 1   21 tiles    8.5 GB    316 s
+attempt 2, round 2 (stopped)       360         about 17  stopped at 16
+                                               GB        violations
+stretched held shapes, round 1     247         not       1,736 s (beside
+                                               recorded  CI)
+=================================  ==========  ========  ================
+
+Open
+----
+
+Release 1.1 is not signed off. The route of the changed nets is the open
+item: with every unchanged net held as special wiring the detailed router
+leaves corner and end-of-line spacing violations against held wires, and a
+router that sees every wire as a plain wire goes over the whole block (a
+trial with the held nets as plain wires without guides reached 26 GB at 10%
+of its first iteration and was stopped). The next step is a scratch design
+cut to the neighbourhood of the changed nets, in which the nearby held nets
+stay plain wires that the router checks, so that its memory follows the
+size of the cut. The timing, slew and placement fixes of attempt 2 were not
+judged by a sign-off run, because no clean route reached it. The items stand
+in ``signoff/pending`` with attempt 1's figures.

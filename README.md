@@ -9,7 +9,7 @@ output lane, one stub per cycle, 70 cycles after the event's `evt_sync`. It is
 one flat ASAP7 block at 1.0 GHz, built with OpenROAD-flow-scripts and the
 project's own Tcl.
 
-![routed block: signal wires on M2 to M7, the sixteen SRAMs along the north edge, links and lanes on the south edge](doc/images/menkib_srt_routed.png)
+![floorplan: the sixteen SRAMs along the north edge; lane tiles 0 to 3 from west to east in green, yellow, teal and magenta, each with its four SRAMs; the eight link units in orange along the south edge, where the link pins are](doc/images/menkib_srt_floorplan.png)
 
 **Release 1.0 is commit 752563c, signed off: `SIGNOFF PASS` with the
 release bars (run 16).** One `make signoff SIGNOFF_ARGS=--release` on a
@@ -17,12 +17,19 @@ clean clone of that commit rebuilt the block from the frozen RTL to GDS,
 wrote the hand-off views equal to the committed ones in `views/`, ran
 `signoff run signoff/menkib_srt.toml --release` whole (29 passed, nothing
 open, `signoff/pending` empty) and the project's own and view checks. The
-release notes are `doc/release.rst`.
+release notes are `doc/release.rst`. Release 1.0's hand-off views are those
+of commit 752563c.
+
+**Release 1.1 (link enable) is built but not signed off and not declared.**
+It adds the per-link enable register `LINK_ENABLE` (0x0C) as a functional
+ECO on the routed block of release 1.0; see the section on release 1.1
+below. The picture shows the floorplan of its trial block (run 18): the
+ECO keeps every cell of release 1.0 in place.
 
 ## Targets and results
 
-Every figure comes from run 16, the clean rebuild of commit 752563c
-(`runs/16-release.rst`), and equals run 15's.
+These are release 1.0's figures. Every one comes from run 16, the clean
+rebuild of commit 752563c (`runs/16-release.rst`), and equals run 15's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -64,26 +71,73 @@ Open and weak points:
 - The size is 1.8 times the statement's estimate.
 - Databases repeat in content but not bit for bit after the clock tree.
 
+Release 1.1 adds to these: its route of the changed nets leaves spacing
+violations against held wires, its timing and slew fixes are not yet judged,
+its hand-off views are not yet written, and the release run is still to
+come (section below).
+
 The run-by-run account is in `runs/history.rst` and the run records.
+
+## Release 1.1: link enable
+
+A word of a link whose `LINK_ENABLE` bit is 0 for an event is never
+accepted, so a failed or unpowered front-end link can be taken out of the
+sector without stopping it. The enable is latched per event like
+`PHI_OFFSET`, resets to 0xFF (the block then behaves as release 1.0), and
+leaves latency, event span and throughput where they are (interface,
+Register map). The change is an ECO on release 1.0's routed block:
+`rtl/`, `tb/`, `constraints/` and the flow stay as they are, so `make`
+still rebuilds the 1.0 database (a clean clone gave run 16's netlist and
+placed database again, run 17). `eco/` holds the RTL patch, the testbench
+and model patch, and the stages that `make link-enable` runs on the routed
+1.0 block: the netlist patch at the smallest point (98 cells added, none
+moved or removed), the route of the changed nets with every other net held
+as special wiring, the splice, fill, final report and GDS.
+`signoff/menkib_srt_link_enable.toml` is its sign-off, with the same limits,
+a `[frozen]` table against the 1.0 block and goals on the size of the change.
+
+Trial sign-off on run 16's block (run 18, attempt 1, commit 4c474c5):
+
+| passed | failed |
+|---|---|
+| bench of release 1.0 plus the new cases on the patched RTL (12 runs, latency 70, span 64, 4.0 stubs per cycle), gate simulation of both ECO netlists (24 of 24), coverage 97.8% lines and 97.5% branches, mutants 30 of 30 and 20 of 20, equivalence with the resynthesized patched RTL (6 of 6), `rtl`, crossings, `[frozen]` (98 cells added, 0 removed, 0 moved), goals, IR drop 2.12%, power 157.5 mW; LEF and pin order rebuilt equal to release 1.0's | `routing`, `drc`, `lvs` (shorts and corner and end-of-line spacing between new and held wires), `slack` (setup -254 ps, hold -39 ps), `electrical` (slew 554 ps), `rebuilt` and `record` (views and record not yet written) |
+
+The causes and the changes made since are in `runs/18-link-enable-signoff.rst`,
+and each failed item stands in `signoff/pending` with its figure. The open
+item is the route of the changed nets: with every unchanged net held as
+special wiring, as the plan prescribes, the detailed router does not check
+its new wires against held wires for corner and end-of-line spacing. The
+route stage now checks each round once spliced and routes the held nets
+named in a violation again, but on attempt 2 the counts did not fall from
+round to round (136 violations touching round 1). The timing, slew and
+placement fixes were therefore not judged by a sign-off run. Release 1.1
+stays open, `views/` still holds release 1.0's views, and the release run
+(one `make signoff SIGNOFF_ARGS=--release` on a clean clone, about six
+hours) has not been run.
 
 ## Running
 
 `make ci` runs the landing checks (what `.ci/run` calls): the testbench,
 coverage and mutants through `signoff`, the flow through global placement,
-the constraint, floorplan and scan checks on that database, and `signoff run
---early`. It ends with a line `ci: N passed, N failed`. On a clean clone of commit 752563c with an empty home it passed 6 of 6
-in 14 min 22 s, run beside the release rebuild's placement (load average
-0.5 at the start and 7.2 at the end). Global placement of the full block
-is most of it.
+the constraint, floorplan and scan checks on that database, `signoff run
+--early`, and the link-enable patches applied with the ECO's bench (`signoff
+--only lock,design,bench` on its configuration). It ends with a line `ci: N
+passed, N failed`. On a clean clone of commit 7cd0f8b with an empty home it
+passed 7 of 7 in 14 min 3 s, run beside an ECO route on 8 threads. Global
+placement of the full block is most of it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, writes the
-hand-off views (`make views`), runs `signoff run signoff/menkib_srt.toml` and
-then the project's own checks (scan shift, four-state, SLVT share, bus plan,
-and the checks of the hand-off SDC, Liberty models and LEF, each also on a
-damaged input). In run 16 it took 4 h 13 min with `SIGNOFF_CORES=12`
-(detailed routing 1 h 47 min, with a peak of 41.7 GB); make `build/` a link to a folder
-with room for about 20 GB first. `make signoff SIGNOFF_ARGS=--release`
-applies the release bars.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, routes the
+link-enable ECO's changed nets alone, and then runs two chains side by side:
+`signoff run signoff/menkib_srt.toml` with the project's own checks on the
+1.0 block (scan shift, four-state, SLVT share, bus plan, each also on a
+damaged input), and the ECO's splice, GDS and hand-off views (`make
+link-enable-views`), `signoff run signoff/menkib_srt_link_enable.toml`, and
+the own checks and view checks of the 1.1 block. Release 1.0's own chain took
+4 h 13 min in run 16 with `SIGNOFF_CORES=12` (detailed routing 1 h 47 min,
+with a peak of 41.7 GB); the ECO's route rounds come before the two chains
+(17 to 29 min and up to 21.3 GB a round in runs 17 and 18). Make `build/` a link to a folder
+with room for about 25 GB first. `make signoff SIGNOFF_ARGS=--release`
+applies the release bars to both configurations.
 
 The specification, interface, integration notes, bus plan, design review
 and release notes are in `doc/`, the hand-off views in `views/`, and the run
