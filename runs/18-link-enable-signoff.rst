@@ -116,9 +116,15 @@ item: with every unchanged net held as special wiring the detailed router
 leaves corner and end-of-line spacing violations against held wires, and a
 router that sees every wire as a plain wire goes over the whole block (a
 trial with the held nets as plain wires without guides reached 26 GB at 10%
-of its first iteration and was stopped). The next step is a scratch design
-cut to the neighbourhood of the changed nets, in which the nearby held nets
-stay plain wires that the router checks, so that its memory follows the
-size of the cut. The timing, slew and placement fixes of attempt 2 were not
+of its first iteration and was stopped). A last probe kept only the 19,977
+held nets with metal within 0.3 um of the changed nets' global-route guides
+as plain wires without guides and made the rest special: the router reached
+20.6 GB at 10% of its first iteration after 10 minutes, still climbing, and
+was stopped. It seems to take plain nets as its own work whether they have
+guides or not. The next step is a scratch design cut to the neighbourhood of
+the changed nets (cells, nets and wires outside a window removed, nets that
+cross its edge ended on pins at the edge), so that the router's memory
+follows the size of the cut while it checks every rule against the wires
+kept inside. The timing, slew and placement fixes of attempt 2 were not
 judged by a sign-off run, because no clean route reached it. The items stand
 in ``signoff/pending`` with attempt 1's figures.
