@@ -115,8 +115,9 @@ keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["g_link[*].u_link.window_enable$_DFF_P_", "u_regs.link_enable[*]$_SDFFE_PN1P_"]
 reason = "the sixteen link-enable flops are added and hang on leaves of the existing clock tree; the patch removes no cell, and the fill cells under the new cells, which the placement item does not count, are replaced"
 
-# Size of the change, from the trial run of the patch on the release 1.0 block (run 17): 98 cells added,
-# none removed, resized or moved.
+# Size of the change, from the trial of the patch on the release 1.0 block (runs 17 and 18): 98 cells
+# added, none removed, resized or moved. The bound on cells added leaves about a fifth more for buffers
+# that timing, slew or hold repair of the change may need; none was needed in the trial.
 
 [[goal]]
 figure = "cells_added"
