@@ -122,9 +122,10 @@ coverage and mutants through `signoff`, the flow through global placement,
 the constraint, floorplan and scan checks on that database, `signoff run
 --early`, and the link-enable patches applied with the ECO's bench (`signoff
 --only lock,design,bench` on its configuration). It ends with a line `ci: N
-passed, N failed`. On a clean clone of commit 7cd0f8b with an empty home it
-passed 7 of 7 in 14 min 3 s, run beside an ECO route on 8 threads. Global
-placement of the full block is most of it.
+passed, N failed`. On a clean clone of commit c65cdc8 with an empty home, on
+an otherwise idle machine, it passed 7 of 7 in 13 min 3 s (14 min 3 s for
+7cd0f8b beside an ECO route on 8 threads). Global placement of the full
+block is most of it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, routes the
 link-enable ECO's changed nets alone, and then runs two chains side by side:
