@@ -1,9 +1,17 @@
-# Design rules of a route round, spliced into the patched block
-# The router checks new wires against held special wiring only for shorts and plain spacing, so the
-# round's wiring is read into the patched block, where every wire is a plain wire again, and the
-# router's own rule check runs over each 35 um tile that a routed net crosses. The report lists every
-# violation there, those of release 1.0 included; link_enable_free.py keeps the ones that touch the
-# round's nets or new cells.
+# Design rules of the ECO route, spliced into the patched block
+# The route stage holds most unchanged nets as special wiring, which the router checks for shorts and
+# plain spacing only, so the routed wiring is read into the patched block, where every wire is a plain
+# wire, and the router's own rule check runs over each 35 um tile that a routed net crosses. The report
+# lists every violation there, those of release 1.0 included.
+#
+# The check over a whole tile also reports violations that are not there: cut into its own work boxes,
+# it takes the cut ends of a wire for line ends (run 19: end-of-line and spacing markers on one net,
+# beside a scan flop, that a check of a 2 um box around them does not find). So each violation that
+# names a routed net or a new cell is checked again in its own box, 1 um larger on each side, and the
+# second report (ECO_RECHECK_OUT) holds what that finds; link_enable_touch.py counts it.
+#
+# Environment: ECO_IN (patched block), ECO_NETS (routed nets), ECO_WIRES (their wiring), ECO_CELLS (new
+# cells), ECO_CHECK_OUT, ECO_RECHECK_OUT.
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -73,3 +81,62 @@ foreach key [lsort [dict keys $tiles]] {
 close $all
 file delete $report.tile
 puts "ECO check: [dict size $tiles] tiles checked"
+
+# Each violation that touches the route, again in its own box
+proc read_set {path} {
+  set stream [open $path]
+  set names [dict create]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      dict set names [lindex [split $line] 0] 1
+    }
+  }
+  close $stream
+  return $names
+}
+set routed_set [read_set $::env(ECO_NETS)]
+set cell_set [read_set $::env(ECO_CELLS)]
+set stream [open $report]
+set lines [split [read $stream] "\n"]
+close $stream
+set boxes [dict create]
+set touching 0
+set entries 0
+set sources ""
+foreach line $lines {
+  if {[string match "violation type:*" $line]} {
+    incr entries
+    set sources ""
+  } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+  } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    set touches 0
+    foreach item [split $sources] {
+      if {[string match "net:*" $item] && [dict exists $routed_set [string range $item 4 end]]} {
+        set touches 1
+      }
+      if {[string match "inst:*" $item] && [dict exists $cell_set [string range $item 5 end]]} {
+        set touches 1
+      }
+    }
+    if {$touches} {
+      incr touching
+      set box [list [expr {max(0, round(($x1 - 1) * $units))}] [expr {max(0, round(($y1 - 1) * $units))}] \
+                   [expr {min([$die xMax], round(($x2 + 1) * $units))}] [expr {min([$die yMax], round(($y2 + 1) * $units))}]]
+      dict set boxes $box 1
+    }
+  } elseif {[string trim $line] ne ""} {
+    error "ECO check: unparsed line in $report: $line"
+  }
+}
+set recheck $::env(ECO_RECHECK_OUT)
+set all [open $recheck w]
+foreach box [dict keys $boxes] {
+  drt::check_drc -box $box -output_file $recheck.box -marker_name eco_recheck
+  set stream [open $recheck.box]
+  puts -nonewline $all [read $stream]
+  close $stream
+}
+close $all
+file delete $recheck.box
+puts "ECO check: $entries violations in the tiles, $touching touch the route, [dict size $boxes] boxes checked again"

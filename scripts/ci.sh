@@ -42,8 +42,9 @@ finish() {
 start rtl signoff run signoff/menkib_srt.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_rtl
 start flow make global-place NUM_CORES=8
 
-# Release 1.1: the link-enable patches applied to copies, and the bench on the patched RTL
-start link-enable bash -c "make link-enable-sources && signoff run signoff/menkib_srt_link_enable.toml \
+# Release 1.1: the link-enable patches applied to copies, the route stage's violation count on its
+# test reports, and the bench on the patched RTL
+start link-enable bash -c "make link-enable-sources && make link-enable-touch-bad && signoff run signoff/menkib_srt_link_enable.toml \
     --only lock,design,bench -j 2 --out build/ci/signoff_link_enable"
 finish flow
 
