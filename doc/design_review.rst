@@ -282,13 +282,18 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        measured on a copy of the release 1.0 database before the stage is
        built, and it never runs beside another route.
      - trial route of the changed nets on a copy of the release 1.0 block,
-       with its peak memory and time (run 17,
-       ``runs/17-link-enable-route.rst``: two rounds, 0 router violations,
-       peak 21.3 GB, 36 min), then the ECO's whole sign-off (run 18,
-       ``runs/18-link-enable-signoff.rst``). Open: the sign-off found
-       corner and end-of-line spacing violations and shorts against held
-       wires, which the router does not check against special wiring; the
-       memory bound held.
+       with its peak memory and time (run 17: two rounds, 0 router
+       violations, peak 21.3 GB, 36 min), then the ECO's whole sign-off (run
+       18), which found corner and end-of-line spacing violations and
+       shorts against held wires. Run 19 showed the cause: the router's rule
+       check does not apply corner spacing between a wire and special
+       wiring of another signal net, but does apply every rule to plain
+       wiring marked FIXED, which the router never rips up. The route stage
+       now holds the nets near the changed nets' guides that way (22,487
+       nets) and every other one as special wiring, checks that no held net
+       changed, and checks the spliced route with the router's own rule
+       check: 0 violations, peak 39.3 GB, 42 min at 10 threads, run alone.
+       The sign-off of that route is in run 19.
    * - E2
      - Copying the fan-in cones of the changed registers, the usual form of
        a functional netlist patch, takes in every flop that depends on

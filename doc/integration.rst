@@ -282,10 +282,10 @@ chains      clock         flops each  scan ports
 15          ``reg_clk``   89          ``scan_in[15]``, ``scan_out[15]``
 ==========  ============  ==========  =====================
 
-In release 1.1 the ECO inserts its sixteen flops into chains 3 to 7, each
-just ahead of the nearest chain flop. Those chains then hold 1,502, 1,504,
-1,508, 1,504 and 1,502 flops, the others keep their lengths, and a full load
-takes 1,508 ``clk`` cycles.
+In release 1.1 the ECO inserts its sixteen flops into chains 4, 5 and 6,
+each between two flops of its own clock leaf. Those chains then hold 1,503,
+1,509 and 1,507 flops, the others keep their lengths, and a full load takes
+1,509 ``clk`` cycles.
 
 The chain order is written by the flow into ``menkib_srt.scan_chains`` beside
 the final database (flop, chain and position), and for release 1.1 by the ECO

@@ -96,3 +96,34 @@ These were not run, or ran only in part, for release 1.0:
   check and by routing eight nets to the block's pins in a small test top,
   the Liberty models in a wrapper, and the hand-off SDCs against the
   committed constraints. No chip-level power connection on M9 was tried.
+
+Release 1.1 (link enable): what changes
+=======================================
+
+Release 1.1 is not declared yet: its block is built by ``make`` as a
+functional ECO on the routed block of release 1.0, and the state of its
+sign-off is in the README. Against release 1.0 it changes:
+
+- ``LINK_ENABLE`` at word address 0x0C, bits 7:0, RW, reset 0xFF. Each bit
+  enables one link; the enable is latched per event in event cycle 1 like
+  ``PHI_OFFSET``. A word of a link disabled for the event is not stored,
+  merged or counted, takes no part in the tag reference and sets none of the
+  link's flags. A word outside every window belongs to no event and sets
+  its link's outside-window flag whatever ``LINK_ENABLE`` holds, as in
+  release 1.0 (interface, Register map). After reset the block behaves as
+  release 1.0. Latency (70 cycles), event span (64) and throughput (one stub
+  per cycle per lane) do not move.
+- The start-up sequence and the scan chain lengths in the integration notes:
+  chains 4, 5 and 6 of ``clk`` gain the 16 new flops (1,503, 1,509 and 1,507
+  flops; a full load takes 1,509 cycles).
+- The block: 98 cells added (16 scan flops and the gates of the select,
+  acceptance, rate check, decode and read-back), none removed or moved; the
+  changed nets and the held nets over the new cells routed again; a few
+  cells swapped between threshold-voltage variants of the same layout for
+  setup, slew and hold margin.
+- The hand-off views are rewritten from the 1.1 block. The LEF and the pin
+  order stay equal to release 1.0's; the Liberty models and hand-off SDCs
+  change with the new timing.
+- Unchanged: the ports, pins, outline, floorplan, clocks, modes, the RTL,
+  testbench, constraints and flow scripts of release 1.0 (the ECO applies
+  its patches to copies), and the locked limits.

@@ -164,6 +164,9 @@ link-enable-check-views-bad:
 # Own checks of the release 1.1 block: scan shift through every chain with the new flops, four-state
 # simulation of the patched RTL and its netlist, SLVT share and the bus plan
 LINK_ENABLE_OWN = $(LINK_ENABLE)/own
+# The bus plan of the 1.1 block, written by scripts/bus_plan.tcl as release 1.0's: the rerouted nets
+# change a few wire lengths and layer shares of links 2 and 4 to 7 and lane 1, and no register or station.
+LINK_ENABLE_BUS_PLAN = doc/bus_plan_link_enable.rst
 
 .PHONY: link-enable-check-own
 link-enable-check-own: $(CELL_MODELS) $(LINK_ENABLE_SOURCES)
@@ -176,7 +179,7 @@ link-enable-check-own: $(CELL_MODELS) $(LINK_ENABLE_SOURCES)
 	VT_INPUT=$(LINK_ENABLE_ODB) $(OPENROAD) -no_init -exit -threads $(OWN_THREADS) scripts/check_vt_share.tcl
 	mkdir -p $(LINK_ENABLE_OWN)/bus_plan
 	BUS_PLAN_ODB=$(LINK_ENABLE_ODB) BUS_PLAN_OUT=$(LINK_ENABLE_OWN)/bus_plan/bus_plan.rst BUS_PLAN_ROUTED=$(BUS_PLAN_ROUTED) \
-		BUS_PLAN_COMMITTED=$(BUS_PLAN_DOC) \
+		BUS_PLAN_COMMITTED=$(LINK_ENABLE_BUS_PLAN) \
 		$(OPENROAD) -no_init -exit -threads $(OWN_THREADS) scripts/bus_plan.tcl
 
 # Floorplan picture of the release 1.1 block for the README: lane tiles, SRAMs and link units

@@ -15,3 +15,19 @@ menkib_srt,setup_slack_ns,0.017041
 menkib_srt,synth_cells,92518
 menkib_srt,timed_endpoints,94136
 menkib_srt,wire_length_um,850929
+menkib_srt_link_enable,bench_event_span_cycles,64
+menkib_srt_link_enable,bench_latency_cycles,70
+menkib_srt_link_enable,bench_stubs_per_cycle,4
+menkib_srt_link_enable,cell_area_um2,16820.7
+menkib_srt_link_enable,core_area_um2,37327.7
+menkib_srt_link_enable,die_area_um2,39121.6
+menkib_srt_link_enable,excepted_endpoints,2880
+menkib_srt_link_enable,exceptions,7
+menkib_srt_link_enable,hold_slack_ns,0.005001
+menkib_srt_link_enable,max_delays_ns,1
+menkib_srt_link_enable,period_ns,1
+menkib_srt_link_enable,power_mw,157.534
+menkib_srt_link_enable,setup_slack_ns,0.008292
+menkib_srt_link_enable,synth_cells,92522
+menkib_srt_link_enable,timed_endpoints,94200
+menkib_srt_link_enable,wire_length_um,854134

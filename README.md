@@ -20,16 +20,17 @@ open, `signoff/pending` empty) and the project's own and view checks. The
 release notes are `doc/release.rst`. Release 1.0's hand-off views are those
 of commit 752563c.
 
-**Release 1.1 (link enable) is built but not signed off and not declared.**
-It adds the per-link enable register `LINK_ENABLE` (0x0C) as a functional
-ECO on the routed block of release 1.0; see the section on release 1.1
-below. The picture shows the floorplan of its trial block (run 18): the
-ECO keeps every cell of release 1.0 in place.
+**Release 1.1 (link enable) is built and its block gives `SIGNOFF PASS`
+(run 19), but it is not declared:** the release run on a clean clone has not
+been run. It adds the per-link enable register `LINK_ENABLE` (0x0C) as a
+functional ECO on the routed block of release 1.0; see the section on
+release 1.1 below. The picture shows the floorplan of the 1.1 block (run
+19): the ECO keeps every cell of release 1.0 in place.
 
 ## Targets and results
 
 These are release 1.0's figures. Every one comes from run 16, the clean
-rebuild of commit 752563c (`runs/16-release.rst`), and equals run 15's.
+rebuild of commit 752563c (run 16's record), and equals run 15's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -71,9 +72,8 @@ Open and weak points:
 - The size is 1.8 times the statement's estimate.
 - Databases repeat in content but not bit for bit after the clock tree.
 
-Release 1.1 adds to these: its route of the changed nets leaves spacing
-violations against held wires, its timing and slew fixes are not yet judged,
-its hand-off views are not yet written, and the release run is still to
+Release 1.1 adds to these: its setup margin is thinner (+8.3 ps at SS), its
+route stage needs 39.4 GB and runs alone, and its release run is still to
 come (section below).
 
 The run-by-run account is in `runs/history.rst` and the run records.
@@ -90,31 +90,62 @@ Register map). The change is an ECO on release 1.0's routed block:
 still rebuilds the 1.0 database (a clean clone gave run 16's netlist and
 placed database again, run 17). `eco/` holds the RTL patch, the testbench
 and model patch, and the stages that `make link-enable` runs on the routed
-1.0 block: the netlist patch at the smallest point (98 cells added, none
-moved or removed), the route of the changed nets with every other net held
-as special wiring, the splice, fill, final report and GDS.
+1.0 block:
+
+- the netlist patch at the smallest point (98 cells added, none moved or
+  removed);
+- the route of the changed nets in a scratch session, with the held nets
+  near their guides as plain FIXED wiring and every other net as special
+  wiring, checked once spliced by the router's own rule check;
+- the splice and fill;
+- threshold-voltage swaps for timing and slew with release 1.0's repair
+  script (no wire moves);
+- the final report and GDS.
+
 `signoff/menkib_srt_link_enable.toml` is its sign-off, with the same limits,
 a `[frozen]` table against the 1.0 block and goals on the size of the change.
 
-Trial sign-off on run 16's block (run 18, attempt 1, commit 4c474c5):
+**Sign-off of the 1.1 block (run 19, from the stages of commit 6a44069 on
+run 16's block): `SIGNOFF PASS menkib_srt_link_enable: 30 passed`**, with
+`signoff/pending` empty, the `[frozen]` table and the ECO's goals passed,
+and the nine committed views in `views/` rebuilt equal (`rebuilt`); its
+figures are the `menkib_srt_link_enable` rows of `runs/signoff.csv`
+(written by that run's `--record`). It was not run with `--release`, and
+release 1.1 is not declared: the release run (one `make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a clean clone, about six hours)
+has not been run, and release 1.0's configuration was not run again this
+time (its block, files and limits are unchanged since run 16).
 
-| passed | failed |
-|---|---|
-| bench of release 1.0 plus the new cases on the patched RTL (12 runs, latency 70, span 64, 4.0 stubs per cycle), gate simulation of both ECO netlists (24 of 24), coverage 97.8% lines and 97.5% branches, mutants 30 of 30 and 20 of 20, equivalence with the resynthesized patched RTL (6 of 6), `rtl`, crossings, `[frozen]` (98 cells added, 0 removed, 0 moved), goals, IR drop 2.12%, power 157.5 mW; LEF and pin order rebuilt equal to release 1.0's | `routing`, `drc`, `lvs` (shorts and corner and end-of-line spacing between new and held wires), `slack` (setup -254 ps, hold -39 ps), `electrical` (slew 554 ps), `rebuilt` and `record` (views and record not yet written) |
+| target | 1.1 block (run 19) | release 1.0 (run 16) |
+|---|---|---|
+| setup at SS, 1.0 GHz | +8.3 ps (`u_core_reset_sync` to `g_link[2]...run_count[9]`) | +17.0 ps |
+| hold at FF (and SS) | +5.0 ps at FF, +6.8 ps at SS | +4.4 ps, +5.6 ps |
+| slew (limit 320 ps) | 311.7 ps | 285 ps |
+| latency, event span, throughput | 70 cycles, 64, 4.000 stubs per cycle | the same |
+| change | 98 cells added, 0 removed, 0 moved, 28 swapped between threshold-voltage variants, 401 nets rerouted | |
+| SLVT share | 4.99% (5,475 of 109,737 cells) | 4.95% |
+| static IR drop | 2.12% VDD (estimate) | 2.12% |
+| DRC, LVS, routing | pass (DRC on 79 of 392 windows) | pass |
+| equivalence | 6 of 6, with the resynthesized patched RTL | 6 of 6 |
+| bench, gate simulation | 12 runs, 24 of 24 gate-level runs | 12 runs |
+| coverage, mutants | 97.8% lines, 97.5% branches; 30 of 30, 20 of 20 | 97.7%, 97.4%; 30 of 30, 20 of 20 |
+| scan shift | 16 of 16 chains shift 64 bits through 22,618 flops | 16 of 16 |
+| LEF, pin order | equal to release 1.0's | |
 
-The causes and the changes made since are in `runs/18-link-enable-signoff.rst`,
-and each failed item stands in `signoff/pending` with its figure. The open
-item is the route of the changed nets: with every unchanged net held as
-special wiring, as the plan prescribes, the detailed router does not check
-its new wires against held wires for corner and end-of-line spacing. The
-route stage now checks each round once spliced and routes the held nets
-named in a violation again, but on attempt 2 the counts did not fall from
-round to round (136 violations touching round 1). The timing, slew and
-placement fixes were therefore not judged by a sign-off run. Release 1.1
-stays open, `views/` still holds release 1.0's views, and the release run
-(one `make signoff SIGNOFF_ARGS=--release` on a clean clone, about six
-hours) has not been run.
+The project's own checks passed on the 1.1 block in the same session (scan
+shift, four-state on the patched RTL and its netlist, SLVT share, and the
+bus plan against the 1.1 block's own generated plan), and so did the view
+checks and their damaged-input runs.
 
+How the route got there is in run 19's record: with every unchanged net
+held as special wiring, as the plan prescribed, the detailed router does
+not apply corner spacing between its wires and that wiring (run 18's
+failures). The stage now keeps the held nets near the changed nets' guides
+as plain nets with FIXED wiring, which the router checks for every rule and
+never moves (22,487 nets; peak 39.4 GB, 44 min at 10 threads, alone on the
+machine), and checks the spliced route with the router's own rule check.
+
+## Running
 ## Running
 
 `make ci` runs the landing checks (what `.ci/run` calls): the testbench,
@@ -135,8 +166,9 @@ damaged input), and the ECO's splice, GDS and hand-off views (`make
 link-enable-views`), `signoff run signoff/menkib_srt_link_enable.toml`, and
 the own checks and view checks of the 1.1 block. Release 1.0's own chain took
 4 h 13 min in run 16 with `SIGNOFF_CORES=12` (detailed routing 1 h 47 min,
-with a peak of 41.7 GB); the ECO's route rounds come before the two chains
-(17 to 29 min and up to 21.3 GB a round in runs 17 and 18). Make `build/` a link to a folder
+with a peak of 41.7 GB); the ECO's route comes before the two chains
+(44 min and 39.4 GB for its pass in run 19, and 6 min for its check), and
+its VT-swap repair, final report and GDS take about 17 min more. Make `build/` a link to a folder
 with room for about 25 GB first. `make signoff SIGNOFF_ARGS=--release`
 applies the release bars to both configurations.
 
