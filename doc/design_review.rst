@@ -292,8 +292,10 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        now holds the nets near the changed nets' guides that way (22,487
        nets) and every other one as special wiring, checks that no held net
        changed, and checks the spliced route with the router's own rule
-       check: 0 violations, peak 39.3 GB, 42 min at 10 threads, run alone.
-       The sign-off of that route is in run 19.
+       check: 0 violations, peak 39.4 GB, 44 min at 10 threads, run alone,
+       below run 09's 47.8 GB but with only 8 GB of the machine to spare.
+       The ECO's whole sign-off then passed (run 19: ``routing``, ``drc``
+       and ``lvs`` clean).
    * - E2
      - Copying the fan-in cones of the changed registers, the usual form of
        a functional netlist patch, takes in every flop that depends on
@@ -315,7 +317,11 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        Run 18: equivalence 6 of 6 and the size goals (98 cells added, none
        moved or removed) passed; setup at SS failed on the new register's
        reset path (-254 ps), and the ``run_count`` paths were not judged
-       apart from it.
+       apart from it. Run 19: equivalence 6 of 6 and the goals passed, and
+       setup at SS is +8.3 ps, on a ``run_count`` path of link 2 (from the
+       core reset through the new acceptance gate), after 11 swaps to SLVT
+       on the setup paths; every swap of run 19 went from LVT or RVT, so no
+       SLVT cell of release 1.0's repair changed.
    * - E3
      - The register test of release 1.0 reads every address from 0x00 to
        0x2F against the model and writes all ones to a list of unmapped
@@ -327,8 +333,8 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
        0x0C from the unmapped list. Every other test of release 1.0 runs
        unchanged.
      - the bench of release 1.0 on the patched RTL and on both netlists of
-       the ECO (gate simulation in the ECO's sign-off). Run 18: bench and
-       gate simulation (24 of 24) passed.
+       the ECO (gate simulation in the ECO's sign-off). Runs 18 and 19: bench
+       and gate simulation (24 of 24) passed.
    * - E4
      - The ``[frozen]`` check fails its placement item for every start cell
        that is moved or removed, and the plan listed only the added flops
@@ -344,7 +350,9 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
      - the ``[frozen]`` table and the goals of the ECO's sign-off. On the
        trial of run 17 the check counted 98 cells added and none removed or
        moved, and failed only the clock-tree item on the sixteen flops
-       before they were listed.
+       before they were listed. Run 19: the table passed whole (98 cells
+       added, none removed or moved, 28 swapped between threshold-voltage
+       variants), and so did the goals.
    * - E5
      - Events N and N+1 back to back, link 3 disabled for N+1 by a write
        taken in event cycle 40 of N, and link 3 sending in pin cycles 63 and

@@ -152,10 +152,11 @@ machine), and checks the spliced route with the router's own rule check.
 coverage and mutants through `signoff`, the flow through global placement,
 the constraint, floorplan and scan checks on that database, `signoff run
 --early`, and the link-enable patches applied with the ECO's bench (`signoff
---only lock,design,bench` on its configuration). It ends with a line `ci: N
-passed, N failed`. On a clean clone of commit c65cdc8 with an empty home, on
-an otherwise idle machine, it passed 7 of 7 in 13 min 3 s (14 min 3 s for
-7cd0f8b beside an ECO route on 8 threads). Global placement of the full
+--only lock,design,bench` on its configuration) with the route stage's
+violation count on its test reports. It ends with a line `ci: N
+passed, N failed`. On a clean clone of commit 6816eda with an empty home it
+passed 7 of 7 in 13 min 52 s, beside a sign-off run of release 1.0 on 6
+threads. Global placement of the full
 block is most of it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, routes the
