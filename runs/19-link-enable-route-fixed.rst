@@ -220,7 +220,13 @@ block's check now compares with its own generated plan, committed beside
 1.0's. The view checks and their damaged inputs passed
 (``make link-enable-check-views link-enable-check-views-bad``).
 
-Not run: the sign-off with ``--release``, the release run from a clean
-clone, and ``signoff run signoff/menkib_srt.toml`` on release 1.0, whose
-block, configuration and limits this run did not change.
+Release 1.0's configuration ran again afterwards, on run 16's block with
+the 1.1 views committed and ``signoff/pending`` empty (``signoff run
+signoff/menkib_srt.toml -j 6``, beside CI)::
+
+    SIGNOFF PASS menkib_srt: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+Not run: either sign-off with ``--release``, and the release run from a
+clean clone.
 

@@ -113,8 +113,9 @@ figures are the `menkib_srt_link_enable` rows of `runs/signoff.csv`
 (written by that run's `--record`). It was not run with `--release`, and
 release 1.1 is not declared: the release run (one `make signoff
 SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a clean clone, about six hours)
-has not been run, and release 1.0's configuration was not run again this
-time (its block, files and limits are unchanged since run 16).
+has not been run. Release 1.0's configuration, run again in the same
+session on run 16's block with the 1.1 views in `views/` and `signoff/pending`
+empty, gave `SIGNOFF PASS menkib_srt: 29 passed` (not with `--release`).
 
 | target | 1.1 block (run 19) | release 1.0 (run 16) |
 |---|---|---|
