@@ -128,8 +128,9 @@ check-floorplan-bad:
 		grep -q "^FAIL $$fault" $(REPORTS)/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
 
+EARLY_CONFIG ?= signoff/menkib_srt.toml
 signoff-early:
-	$(SIGNOFF) run signoff/menkib_srt.toml --early $(CHECKED_ODB)
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $(CHECKED_ODB)
 
 # CI stops after global placement.
 ci-flow:
@@ -144,4 +145,4 @@ ci:
 # Project checks beyond the signoff command
 include scripts/checks.mk
 include scripts/release.mk
-include eco/link_enable.mk
+include eco/release_1_2.mk

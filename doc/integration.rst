@@ -225,8 +225,8 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 asynchronous, active low, and synchronized inside. ``rst_n`` must be held
-low for at least 40 ``clk`` cycles and ``reg_rst_n`` for at least four
-``reg_clk`` cycles. Link words and ``evt_sync`` are ignored during a core
+low for at least the longer of 40 ``clk`` cycles and four ``reg_clk`` periods,
+and ``reg_rst_n`` for at least four ``reg_clk`` cycles. Link words and ``evt_sync`` are ignored during a core
 reset, the lanes drive 0, and a register request waits unacknowledged. The
 interface description (Resets) gives the effect of each reset alone.
 

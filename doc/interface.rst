@@ -94,8 +94,8 @@ sends between windows.
 A one-cycle high level on ``evt_sync`` starts an event. It is accepted when no
 ``evt_sync`` was accepted in the previous 63 cycles, and when the core is not
 in reset. A rejected one increments ``SYNC_ERROR_COUNT``. A high level that
-lasts several cycles is several pulses: the first is accepted and the others
-are rejected.
+lasts several cycles is several pulses, each judged by this rule, so a level
+starts an event in its first cycle and in every 64th cycle after it.
 
 Lanes
 -----
@@ -131,8 +131,8 @@ The port is a four-phase handshake on ``reg_clk``:
    ``reg_rdata`` holds the data from the rising edge of ``reg_ack`` until
    ``reg_ack`` falls.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again in the
-   cycle after it sees ``reg_ack`` low.
+4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again right
+   after the rising edge of ``reg_clk`` at which it samples ``reg_ack`` low.
 
 A request that arrives while ``reg_ack`` is still high is not taken until
 ``reg_ack`` has fallen. ``reg_rdata`` is zero after a register-port reset and
@@ -217,7 +217,10 @@ core reset during a transfer           while the core still sees ``reg_req`` hig
                                        the core has seen it fall, the access is
                                        complete and the reset sets the register
 register-port reset during a transfer  ``reg_ack`` goes low and ``reg_req`` is ignored;
-                                       a write the core already took stays written
+                                       a write the core already took stays written;
+                                       a request still held when the reset ends is
+                                       taken again only if it was not acknowledged
+                                       before the reset (see Resets)
 PHI_OFFSET, TRUNC_LIMIT or             applies from the first event whose latch cycle
 LINK_ENABLE written during traffic     comes after the write (see below)
 counter increment and clear in one     the counter holds that cycle's increment
@@ -243,6 +246,9 @@ event cycle 0, disables link 3 for that event, its word at the pins in cycle
 0 included. Taken in event cycle 1, the same write disables link 3 from the
 next event, and link 3 stays enabled for the whole current event.
 
+A request that a core reset delays or repeats is taken in the first ``clk``
+cycle after the core leaves reset.
+
 The cycle in which the core takes an access follows from the handshake. The
 port samples ``reg_req`` on a rising edge of ``reg_clk`` and, once the
 previous transfer has returned, passes the request to the core on the next
@@ -257,13 +263,15 @@ Resets
 =========  ==================  ===============================================================
 reset      minimum length      effect while active and after
 =========  ==================  ===============================================================
-rst_n      40 clk cycles       link words and ``evt_sync`` are ignored, lanes drive 0, every
-                               register returns to its reset value, a register request waits
-                               unacknowledged; events in flight are lost
+rst_n      the longer of 40    link words and ``evt_sync`` are ignored, lanes drive 0, every
+           ``clk`` cycles and  register returns to its reset value, a register request waits
+           four ``reg_clk``    unacknowledged; events in flight are lost; the first
+           periods             ``evt_sync`` after the reset is accepted whatever came before it
 reg_rst_n  4 reg_clk cycles    ``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is ignored;
                                the core's registers and traffic are not affected
-both       the longer of the   as each alone; the port takes requests once both are released
-           two
+both       the longer of the   as each alone, but a request held high across both is taken
+           two                 again (see below); the port takes requests once both are
+                               released
 =========  ==================  ===============================================================
 
 Each reset is synchronized by two flip-flops in its own domain, so the logic
@@ -272,7 +280,23 @@ is sampled low, and leaves it on the second edge at which it is sampled high.
 Link words and ``evt_sync`` at the pins within two cycles of either reset edge
 may or may not be taken. From the third cycle after the reset input rises,
 every word is handled as described above. Lanes start with all outputs low,
-and the first event after a core reset is numbered 0.
+and the first event after a core reset is numbered 0. In the same way
+``reg_ack`` can still rise on the first two rising edges of ``reg_clk`` at
+which ``reg_rst_n`` is sampled low. Such an acknowledge counts like any other,
+and its request is not performed again.
 
-A register request that is held high across a register-port reset is taken
-once the reset ends and the synchronized acknowledge is low.
+A register request that the host still holds high when a register-port reset
+ends is taken again only if the port had not acknowledged it before the
+reset. Such a request is passed to the core on the third rising edge of
+``reg_clk`` at which ``reg_rst_n`` is sampled high, and is then performed and
+acknowledged like any other. A request whose acknowledge the port showed
+before the reset is neither performed nor acknowledged again, and the port
+takes the next request once it has sampled ``reg_req`` low. A request that
+the core had already performed when the port was reset, but whose acknowledge
+the port had not shown, is performed a second time, so a W1C clear or a
+counter read cut off in that way acts twice.
+
+The port keeps that record in a flip-flop that the register-port reset does
+not clear. The core reset clears it, so that it has a value after power-up.
+A request held high across a reset of both domains is therefore taken again
+once both resets end, as after power-up, even if it was acknowledged before.

@@ -298,7 +298,7 @@ limit of 0 the root never pushes. The slot still starts, with ``sof`` high and
 counted as dropped. The leaves and middle nodes run as usual, and what they
 hold is cleared with their stages. A truncation sets no flag.
 
-At the end of the slot (cycle 132) the lane adds the event's stub count minus
+When the lane output's interval ends (cycle 132), the lane adds the event's stub count minus
 the stubs sent to its ``DROP_COUNT``. Stubs that arrived after an earlier
 event's cut are part of their own event and never affect another one.
 
@@ -348,8 +348,8 @@ passes through a two-flop synchronizer in its own domain and acts as a
 synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
 reset. The effect of each reset alone is given in the interface specification.
 
-The minimum length of ``rst_n`` is 40 ``clk`` cycles, which is four
-``reg_clk`` periods. It must cover the two-flop reset synchronizer and the
+The minimum length of ``rst_n`` is the longer of 40 ``clk`` cycles and four
+``reg_clk`` periods (40 cycles at the functional clocks). It must cover the two-flop reset synchronizer and the
 full return of a handshake through both synchronizers, so that the register
 side sees an acknowledge drop before the core can take the same request again.
 The minimum length of ``reg_rst_n`` is four ``reg_clk`` periods, for the same
@@ -440,15 +440,18 @@ The south edge carries the 856 link and lane pins at a 0.288 um pitch, from
 west to east link 0 to 7 and lane 0 to 3. The register port, ``evt_sync``,
 clocks, resets and scan pins (113 pins) sit in the middle third of the north
 edge. The grid runs the rails on M1 and M2, straps on M5 (5.4 um pitch), M6
-(5.4 um) and M7 (10.8 um), and a mesh on M8 and M9 (21.6 um) that carries the
-block's supply pins. M8 and M9 carry power only. Over each SRAM a macro grid
+(5.4 um) and M7 (10.8 um), and a mesh on M8 and M9 (10.8 um) that carries the
+block's supply pins. The grid lays every second strap of that mesh, and the
+repair stage adds the straps between them on the routed block, since M8 and M9
+carry power only. Over each SRAM a macro grid
 of M5 straps at 2.7 um ties its M4 supply stripes in. Signals route on M2 to
 M7.
 
 Clock tree
 ----------
 
-The tree is built from ``BUFx12f`` cells with its wires on M5. The SRAM clock
+The tree is built from ``BUFx12f`` cells. Its nets are routed on M4 to M7,
+and the tree is sized for M5 wires. The SRAM clock
 pins are taken off the clock net before the tree is built and hung afterwards
 on the branch of the write stage beside each SRAM, with delay buffers where
 needed, so each SRAM is clocked within a few tens of picoseconds of the

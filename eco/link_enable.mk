@@ -1,6 +1,8 @@
 # Release 1.1: the link-enable change as a functional ECO on the routed block of release 1.0
 # The RTL and testbench of release 1.0 stay as they are. Their patched copies, the resynthesized
 # netlist and every stage on the routed block are built under $(LINK_ENABLE).
+# The Makefile no longer includes this file: release 1.2 builds both changes by the whole flow. These
+# stages, with signoff/menkib_srt_link_enable.toml and tests/cases/eco_touch, run at commit a36ad7b.
 
 LINK_ENABLE ?= $(BUILD)/link_enable
 LINK_ENABLE_JSON = eco/design.json

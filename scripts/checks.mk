@@ -43,8 +43,9 @@ check-scan-shift: $(CELL_MODELS)
 		-cells $(CELL_MODELS) -sram $(SRAM_MODEL) -work $(OWN_BUILD)/scan_shift
 
 # Control outputs after reset, RTL and synthesized netlist
+FOUR_STATE_ROOT ?= .
 check-four-state: $(CELL_MODELS)
-	tclsh scripts/four_state_sim.tcl -source rtl -cells $(CELL_MODELS) -sram $(SRAM_MODEL) \
+	tclsh scripts/four_state_sim.tcl -source rtl -root $(FOUR_STATE_ROOT) -cells $(CELL_MODELS) -sram $(SRAM_MODEL) \
 		-work $(OWN_BUILD)/four_state
 	tclsh scripts/four_state_sim.tcl -source netlist -netlist $(SYNTH_NETLIST) -cells $(CELL_MODELS) \
 		-sram $(SRAM_MODEL) -work $(OWN_BUILD)/four_state

@@ -36,31 +36,32 @@ finish() {
     done
 }
 
+# Release 1.2 is the block for the chip: release 1.0's RTL and testbench with the link-enable and
+# register-port patches applied to copies under build/release_1_2 (eco/release_1_2.mk).
+make release-1.2-sources > build/ci/sources.log 2>&1 || { cat build/ci/sources.log; echo "FAIL sources"; exit 1; }
+echo "PASS sources"
+release=(BUILD=build/release_1_2 DESIGN_JSON=eco/design_1_2.json)
+
 # Threads: 4 for the signoff groups and 8 for the flow. The bench branch ends during synthesis, which runs
 # on one thread, so the flow to global placement and the checks on it set the time.
 # signoff prints SIGNOFF PARTIAL with exit 0 when every check it ran passed.
-start rtl signoff run signoff/menkib_srt.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_rtl
-start flow make global-place NUM_CORES=8
-
-# Release 1.1: the link-enable patches applied to copies, the route stage's violation count on its
-# test reports, and the bench on the patched RTL
-start link-enable bash -c "make link-enable-sources && make link-enable-touch-bad && signoff run signoff/menkib_srt_link_enable.toml \
-    --only lock,design,bench -j 2 --out build/ci/signoff_link_enable"
+start rtl signoff run signoff/menkib_srt_1_2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_rtl
+start flow make global-place NUM_CORES=8 "${release[@]}"
 finish flow
 
 # The checks judge the legalized copy of the globally placed block.
-checked=CHECKED_ODB=build/flow/results/asap7/menkib_srt/base/3_3_place_gp_legal.odb
+checked=CHECKED_ODB=build/release_1_2/flow/results/asap7/menkib_srt/base/3_3_place_gp_legal.odb
 if [ "$(cat build/ci/flow.status)" = 0 ]; then
-    start placed make -j 3 --output-sync=target check-placed "$checked"
-    start floorplan make check-floorplan "$checked"
-    start floorplan-bad make check-floorplan-bad "$checked"
-    start early make signoff-early "$checked"
+    start placed make -j 3 --output-sync=target check-placed "${release[@]}" "$checked"
+    start floorplan make check-floorplan "${release[@]}" "$checked"
+    start floorplan-bad make check-floorplan-bad "${release[@]}" "$checked"
+    start early make signoff-early "${release[@]}" "$checked" EARLY_CONFIG=signoff/menkib_srt_1_2.toml
     finish placed floorplan floorplan-bad early
 else
     echo "FAIL placed, floorplan, floorplan-bad, early: no placed block"
     failed=$((failed + 4))
 fi
-finish rtl link-enable
+finish rtl
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

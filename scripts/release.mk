@@ -7,22 +7,13 @@ UNIT_BUILD ?= $(BUILD)/units
 
 .PHONY: signoff signoff-run unit-sizes
 
-# The whole chain from a clean checkout: the release 1.0 block to GDS, then its sign-off beside the
-# link-enable ECO of release 1.1, whose route runs alone first. The 1.1 views come before its sign-off,
-# because signoff holds the committed views to the ones just written. Each block gets our own checks.
-.PHONY: signoff-release-1.0 signoff-release-1.1
-signoff: eco
-	$(MAKE) link-enable-route
-	$(MAKE) -j 2 --output-sync=target signoff-release-1.0 signoff-release-1.1
-
-signoff-release-1.0:
-	$(MAKE) signoff-run
-	$(MAKE) check-floorplan check-own check-own-bad
-
-signoff-release-1.1:
-	$(MAKE) link-enable-views
-	$(MAKE) link-enable-signoff-run
-	$(MAKE) link-enable-check-own link-enable-check-views link-enable-check-views-bad
+# The whole chain from a clean checkout: the release 1.2 block to GDS, its hand-off views (the sign-off
+# run holds the committed views to the ones just written), its sign-off, and our own checks. Release 1.0's
+# block is built by make eco and signed off by make signoff-run.
+signoff: release-1.2
+	$(MAKE) release-1.2-views
+	$(MAKE) release-1.2-signoff-run
+	$(MAKE) release-1.2-check-floorplan release-1.2-check-own release-1.2-check-views release-1.2-check-views-bad
 
 signoff-run:
 	$(SIGNOFF) run signoff/menkib_srt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

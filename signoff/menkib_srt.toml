@@ -105,6 +105,6 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "the register map has no writable bit above 15; the port keeps its 32-bit width for the chip's register bus"
 
 # Hand-off views
-# views/ holds the views of release 1.1 (the link-enable ECO), which signoff/menkib_srt_link_enable.toml
-# holds to the rebuilt ones. Release 1.0's views stay in the repository at its commit, 752563c, so this
-# configuration has no [[rebuilt]] entries.
+# views/ holds the views of release 1.2, which signoff/menkib_srt_1_2.toml holds to the rebuilt ones.
+# Release 1.0's views stay in the repository at its commit, 752563c, so this configuration has no
+# [[rebuilt]] entries.

@@ -1,4 +1,6 @@
 # Sign-off configuration for release 1.1: the link-enable ECO on the routed block of release 1.0
+# Its stages (eco/link_enable.mk) and the views it names run at commit a36ad7b; the Makefile no longer
+# builds this block.
 
 include = "signoff/menkib_srt.limits.toml"
 name = "menkib_srt_link_enable"

@@ -1,6 +1,7 @@
 # Clock wire model and SRAM clock pins before the tree
 
-# The tree is routed on M5 and above, where a wire has about a third of the platform's clock resistance.
+# Clock nets are routed on M4 to M7, the platform's clock layers. The tree is sized for M5 wires, which have
+# about a third of the platform's clock resistance.
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on the early tree of the clock gates, well ahead of the registers
