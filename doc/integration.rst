@@ -236,7 +236,8 @@ Register programming
 After reset each instance needs only its sector's phi offsets. The full map
 is in the interface description (Register map). A typical start-up is:
 
-1. Release ``reg_rst_n`` and ``rst_n``.
+1. After power-up, apply ``rst_n`` and ``reg_rst_n`` together for their
+   minimum lengths, then release both.
 2. Write ``PHI_OFFSET[0]`` to ``PHI_OFFSET[7]`` (0x00 to 0x07) with the
    instance's sector offset for each link.
 3. Leave ``TRUNC_LIMIT[0]`` to ``TRUNC_LIMIT[3]`` (0x08 to 0x0B) at 64, or

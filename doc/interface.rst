@@ -296,7 +296,8 @@ the core had already performed when the port was reset, but whose acknowledge
 the port had not shown, is performed a second time, so a W1C clear or a
 counter read cut off in that way acts twice.
 
-The port keeps that record in a flip-flop that the register-port reset does
-not clear. The core reset clears it, so that it has a value after power-up.
-A request held high across a reset of both domains is therefore taken again
-once both resets end, as after power-up, even if it was acknowledged before.
+The port keeps that record in a flip-flop that neither reset alone clears.
+Both resets together clear it, so that it has a value after power-up, where
+both must be applied together. A request held high across a reset of both
+domains is therefore taken again once both resets end, as after power-up,
+even if it was acknowledged before.

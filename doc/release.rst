@@ -97,12 +97,14 @@ These were not run, or ran only in part, for release 1.0:
   the Liberty models in a wrapper, and the hand-off SDCs against the
   committed constraints. No chip-level power connection on M9 was tried.
 
-Release 1.1 (link enable): what changes
-=======================================
+Release 1.2: what changes
+=========================
 
-Release 1.1 is not declared yet: its block is built by ``make`` as a
-functional ECO on the routed block of release 1.0, and the state of its
-sign-off is in the README. Against release 1.0 it changes:
+Release 1.2 is the block for the chip. It is release 1.0's RTL with two
+changes, each a patch in ``eco/`` that the build applies to a copy, taken
+through the whole flow of release 1.0 with its scripts and settings (``make
+release-1.2``; ``make signoff`` builds it from a clean checkout). The state
+of its sign-off is in the README. Against release 1.0 it changes:
 
 - ``LINK_ENABLE`` at word address 0x0C, bits 7:0, RW, reset 0xFF. Each bit
   enables one link; the enable is latched per event in event cycle 1 like
@@ -113,17 +115,23 @@ sign-off is in the README. Against release 1.0 it changes:
   release 1.0 (interface, Register map). After reset the block behaves as
   release 1.0. Latency (70 cycles), event span (64) and throughput (one stub
   per cycle per lane) do not move.
-- The start-up sequence and the scan chain lengths in the integration notes:
-  chains 4, 5 and 6 of ``clk`` gain the 16 new flops (1,503, 1,509 and 1,507
-  flops; a full load takes 1,509 cycles).
-- The block: 98 cells added (16 scan flops and the gates of the select,
-  acceptance, rate check, decode and read-back), none removed or moved; the
-  changed nets and the held nets over the new cells routed again; a few
-  cells swapped between threshold-voltage variants of the same layout for
-  setup, slew and hold margin.
-- The hand-off views are rewritten from the 1.1 block. The LEF and the pin
-  order stay equal to release 1.0's; the Liberty models and hand-off SDCs
-  change with the new timing.
+- The register port. A request that the host has seen acknowledged and
+  still holds high when a register-port reset ends is no longer performed
+  and acknowledged a second time (interface, Resets). In release 1.0 it
+  was, so the host took that second acknowledge, with the old read data, as
+  the answer to its next request, a write that followed it was lost, and a
+  W1C clear acted twice. The port records an acknowledged request in one
+  flip-flop that only both resets together clear, through a new two-flop
+  synchronizer of ``rst_n`` on ``reg_clk``.
+- The layout. Outline, pins, pin order, floorplan, power grid, clock
+  structure and flow scripts are those of release 1.0, but every cell is
+  placed and routed again, so the GDS, netlist, Liberty models, hand-off
+  SDCs and SPEF are new, and so are the scan chain order and lengths.
 - Unchanged: the ports, pins, outline, floorplan, clocks, modes, the RTL,
-  testbench, constraints and flow scripts of release 1.0 (the ECO applies
-  its patches to copies), and the locked limits.
+  testbench, constraints and flow scripts of release 1.0 (the patches apply
+  to copies), and the locked limits.
+
+Release 1.0 has the register-port fault, and so has the link-enable block
+of release 1.1 (an ECO on release 1.0's routed block, signed off in run 19
+and never declared; its stages run at commit a36ad7b). Release 1.2 is free
+of it.

@@ -60,10 +60,10 @@
  
 +  // Acknowledged request still held
 +  // The port reset clears reg_ack but not this flag, so a request the host
-+  // has seen acknowledged and still holds is not taken a second time. The
-+  // core reset clears it, which gives it a value after power-up.
++  // has seen acknowledged and still holds is not taken a second time. Only
++  // both resets together clear it, which gives it a value after power-up.
 +  always_ff @(posedge reg_clk) begin
-+    if (core_rst || !req_in) begin
++    if (!req_in || (rst && core_rst)) begin
 +      answered <= 1'b0;
 +    end else if (respond && !rst) begin
 +      answered <= 1'b1;
