@@ -366,3 +366,66 @@ notes on ECOs and on its frozen check. Nothing was run. These cases held:
      - bench ``enable_timing`` (run ``+test=skew +seed=4 +then=enable_timing``),
        a disabled link sending back to back across an event boundary. It
        passes on the patched RTL and fails on release 1.0's.
+
+Review of change C3
+-------------------
+
+Change C3 is the register-port repair of release 1.2: a flip-flop without a
+port reset records a request that the host has seen acknowledged, and the
+port does not take that request again while the host still holds it. One
+independent review read the change against the statement of work, with the
+interface (Register port, When requests meet, Resets), the patched RTL of
+the register port, the register block and the top level. It ran directed
+testbenches and reset sweeps of its own in Icarus and Verilator (2,364 cases
+at a 10 ns ``reg_clk``, 484 each at 13.7 ns and 25 ns) on the first form of
+the change, in which a core reset alone cleared the record. These cases
+held:
+
+* a port reset alone at every offset of two transfers, with the host keeping
+  its request 0 or 20 cycles: one acknowledge per request, no lost write,
+* a core reset alone at every offset: the only repeat is the documented one,
+  taken in the first ``clk`` cycle after the core's reset,
+* the stated cycles of a request that the port takes again after a port
+  reset, at all three ``reg_clk`` periods,
+* a host that lowers ``reg_req`` during a reset, and back-to-back requests,
+* power-up with ``reg_req`` high from power-up, in every order of release,
+* four-state simulation with no unknown control output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 34 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A port reset and a core reset one after the other, either order, both
+       of minimum length, while the host keeps an acknowledged write. The
+       core reset cleared the record, so the port took the request again
+       after the later reset, acknowledged it a second time, and the host's
+       next write was lost (75 of 101 offsets failed with the port reset
+       first, 61 of 101 with the core reset first).
+     - medium
+     - Only both resets active together clear the record. A reset of one
+       domain alone never lets a held request be taken again, and power-up,
+       where both resets must be applied together (integration notes,
+       Resets), still gives the record a value.
+     - bench ``port_held`` (run ``+test=registers +seed=6 +then=port_held
+       +then_seed=24``), one reset of each domain in either order while the
+       host keeps a read. It fails on the first form of the change (two
+       mismatches) and passes on the final one, where it also catches the
+       mutant that inverts the port reset in the clearing term.
+   * - P2
+     - Both resets together while the host keeps an acknowledged request. The
+       record is cleared as at power-up, so the request is taken and
+       acknowledged again, and a host that is not reset with the block takes
+       that acknowledge as the answer to its next request.
+     - low
+     - None in the RTL: the block has no power-on input, so a reset of both
+       domains cannot be told from the first one after power-up, and a
+       request held across that must not wait forever. The interface
+       (Resets) and the integration notes (Resets) ask such a host to lower
+       ``reg_req`` before a reset of both domains ends.
+     - documented; no bench run holds a request across both resets

@@ -225,10 +225,14 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 asynchronous, active low, and synchronized inside. ``rst_n`` must be held
-low for at least the longer of 40 ``clk`` cycles and four ``reg_clk`` periods,
-and ``reg_rst_n`` for at least four ``reg_clk`` cycles. Link words and ``evt_sync`` are ignored during a core
+low for at least the longer of 40 ``clk`` cycles and four ``reg_clk``
+periods, and ``reg_rst_n`` for at least four ``reg_clk`` cycles. After
+power-up both must be low together for their minimum lengths. Link words and ``evt_sync`` are ignored during a core
 reset, the lanes drive 0, and a register request waits unacknowledged. The
-interface description (Resets) gives the effect of each reset alone.
+interface description (Resets) gives the effect of each reset alone. A
+register host that is not reset with the block must lower ``reg_req`` before
+a reset of both domains ends, because the block then takes a request still
+held as a new one.
 
 Register programming
 --------------------

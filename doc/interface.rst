@@ -300,4 +300,6 @@ The port keeps that record in a flip-flop that neither reset alone clears.
 Both resets together clear it, so that it has a value after power-up, where
 both must be applied together. A request held high across a reset of both
 domains is therefore taken again once both resets end, as after power-up,
-even if it was acknowledged before.
+even if it was acknowledged before. A host that is not reset with the block
+must lower ``reg_req`` before a reset of both domains ends, or it takes the
+repeated request's acknowledge as the answer to its next one.

@@ -135,7 +135,7 @@
        op.raise_at = raise_at;
        op.take = take;
        reg_queue.push_back(op);
-@@ -2058,6 +2082,152 @@
+@@ -2058,6 +2082,156 @@
        reg_check(ADDR_EVENT_COUNT, 1);
      endtask
  
@@ -251,30 +251,34 @@
 +                           cycle, last_read));
 +      end
 +
-+      // Core reset, then port reset, while the host keeps its request
-+      // The read of 0x05 is acknowledged at R+5 and kept for 20 cycles. A core
-+      // reset of the minimum length starts at R+6, so the core performs the
-+      // read again after it without a second acknowledge, and the port is
-+      // reset from R+14 to R+18, after the core has left reset. The port must
-+      // not take the kept read again, and the write raised after the host has
-+      // seen reg_ack low must land.
-+      reg_flush();
-+      raise_at = reg_cycle + 3;
-+      first = timed_post(1'b0, ADDR_PHI_OFFSET + 5, '0, raise_at, 20);
-+      port_reset_at(raise_at + 14, 4);
-+      while (reg_cycle < raise_at + 6)
-+        @(cycle_done);
-+      core_reset_at(cycle + 1, 40);
-+      reg_wait(first);
-+      if (ack_reg_cycle != raise_at + 5)
-+        report($sformatf("stimulus: read of 0x05 raised at reg_clk edge %0d acknowledged at %0d, planned %0d",
-+                         raise_at, ack_reg_cycle, raise_at + 5));
-+      second = reg_post(1'b1, ADDR_PHI_OFFSET + 6, 32'h7004);
-+      reg_wait(second);
-+      if (ack_reg_cycle - raised_reg_cycle != 5)
-+        report($sformatf("cycle %0d: write of 0x06 after a core reset and a port reset acknowledged %0d edges after its raise, expected 5",
-+                         cycle, ack_reg_cycle - raised_reg_cycle));
-+      reg_check(ADDR_PHI_OFFSET + 6, 32'h7004);
++      // One reset of each domain, in either order, while the host keeps its request
++      // The read of 0x05 is acknowledged at R+5 and kept for 30 cycles. With the
++      // core reset first, a core reset of the minimum length starts at R+6, so
++      // the core performs the read again after it without a second
++      // acknowledge, and the port is reset from R+14 to R+18. With the port
++      // reset first, the port is reset from R+7 to R+11 and the core from R+15.
++      // The port must not take the kept read again, and the write raised after
++      // the host has seen reg_ack low must land.
++      for (int port_first = 0; port_first < 2; port_first++) begin
++        string order = port_first ? "a port reset and a core reset" : "a core reset and a port reset";
++        reg_flush();
++        raise_at = reg_cycle + 3;
++        first = timed_post(1'b0, ADDR_PHI_OFFSET + 5, '0, raise_at, 30);
++        port_reset_at(raise_at + (port_first ? 7 : 14), 4);
++        while (reg_cycle < raise_at + (port_first ? 15 : 6))
++          @(cycle_done);
++        core_reset_at(cycle + 1, 40);
++        reg_wait(first);
++        if (ack_reg_cycle != raise_at + 5)
++          report($sformatf("stimulus: read of 0x05 raised at reg_clk edge %0d acknowledged at %0d, planned %0d",
++                           raise_at, ack_reg_cycle, raise_at + 5));
++        second = reg_post(1'b1, ADDR_PHI_OFFSET + 6, 32'h7004);
++        reg_wait(second);
++        if (ack_reg_cycle - raised_reg_cycle != 5)
++          report($sformatf("cycle %0d: write of 0x06 after %s acknowledged %0d edges after its raise, expected 5",
++                           cycle, order, ack_reg_cycle - raised_reg_cycle));
++        reg_check(ADDR_PHI_OFFSET + 6, 32'h7004);
++      end
 +
 +      // Traffic after all that
 +      reg_write(ADDR_PHI_OFFSET + 5, '0);
@@ -288,7 +292,7 @@
      // End of a test
      task finish_run();
        wait_idle();
-@@ -2165,6 +2335,7 @@
+@@ -2165,6 +2339,7 @@
          "enable_traffic": test_enable_traffic();
          "enable_timing": test_enable_timing();
          "enable_reset": test_enable_reset();
