@@ -61,27 +61,27 @@ Each committed file names its generator in its first line. The committed
 views were written from the block of run 15, and the release rebuild (run
 16, commit 752563c) wrote every one of them again byte for byte.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the ``LINK_ENABLE`` register (0x0C) as a functional ECO on
-the routed block of release 1.0. The ECO keeps the outline, the pins and the
-pin order of release 1.0, so the LEF abstract, the pin order file and the
-chip's placement of the four instances stay as they are. The Liberty models
-and hand-off SDCs are new views, written from the 1.1 block, as are its GDS,
-netlist and SPEF. The 1.0 timing views must not be used with the 1.1 block,
-because the ECO adds cells and wires inside it.
+Release 1.2 is release 1.0's RTL with the ``LINK_ENABLE`` register (0x0C)
+and the register-port repair, taken through the whole flow again. It keeps
+the outline, the pins, the pin order, the floorplan and the power grid of
+release 1.0, so the chip's placement of the four instances stays as it is.
+Every cell is placed and routed again, so the Liberty models, hand-off SDCs,
+GDS, netlist, SPEF and the scan chain order are new views of the 1.2 block.
+Views of release 1.0 must not be used with it.
 
-Address 0x0C is a register in release 1.1 and unmapped in release 1.0, where
-it reads 0 and ignores writes. After reset the 1.1 block behaves as release
-1.0, except that 0x0C reads 0xFF. The latency of 70 cycles, the event span of
-64 cycles and the throughput of four stubs per cycle do not move.
+Address 0x0C is a register from release 1.1 and unmapped in release 1.0,
+where it reads 0 and ignores writes. After reset the block behaves as
+release 1.0, except that 0x0C reads 0xFF. The latency of 70 cycles, the
+event span of 64 cycles and the throughput of four stubs per cycle do not
+move. A register request that the host still holds after a register-port
+reset is no longer performed twice (interface description, Resets).
 
-The figures on this page (clock latency, margins, power, IR drop and the scan
-chains) are those of release 1.0. The flops that the ECO adds are scan flops
-in the ``clk`` chains, so the chain order of the 1.1 block replaces that of
-release 1.0. The figures of release 1.1 are recorded with the ECO's sign-off
-(run 18).
+The figures on this page are those of the release 1.2 block (run 20) where
+a section says so, and otherwise release 1.0's (runs 15 and 16), which the
+README lists as not yet measured again.
 
 Placement
 ---------
@@ -135,19 +135,20 @@ Clocks and port budgets
 The port budgets (link inputs 450 ps, lane outputs 550 ps, ``evt_sync``
 400 ps, register port 4 ns, scan ports 400 ps) count from the clock edge at
 the block's own registers, not from its clock pins. The block's clock tree
-adds this mean latency from each clock pin to its registers (runs 15 and
-16):
+adds this mean latency from each clock pin to its registers (release 1.2,
+run 20, from the hand-off SDCs; the typical corner was not measured on this
+block):
 
 ===========  =========  ===========  =========
 clock        slow (SS)  typical      fast (FF)
 ===========  =========  ===========  =========
-``clk``      308 ps     228 ps       185 ps
-``reg_clk``  120 ps     91 ps        75 ps
+``clk``      310 ps     (not run)    186 ps
+``reg_clk``  125 ps     (not run)    78 ps
 ===========  =========  ===========  =========
 
 The registers at the ports lie within 37.3 ps of that mean at the slow
 corner. A link word must therefore arrive at its pin no later than 450 ps
-after ``clk`` reaches the block's registers, which is 758 ps after the edge
+after ``clk`` reaches the block's registers, which is 760 ps after the edge
 at the ``clk`` pin at the slow corner. A lane output is valid 550 ps before
 the next edge at the registers. The chip should balance its channel
 registers to the block's registers (the clock pin's arrival plus the
@@ -180,15 +181,15 @@ Hand-off SDC
 The committed constraints in ``constraints/`` need the sign-off command's
 Tcl, which finds the register nearest the mean clock arrival in the session.
 The hand-off SDCs write the same budgets as plain numbers against the clock
-ports. Because the clock latency differs by 136 ps between the slow and the
+ports. Because the clock latency differs by 125 ps between the slow and the
 fast corner, there is one file per mode and corner
 (``menkib_srt_func_slow.sdc``, ``menkib_srt_func_fast.sdc``,
 ``menkib_srt_shift_slow.sdc``, ``menkib_srt_shift_fast.sdc``), to be loaded
 with the timing view of the same corner. An input delay is the budget plus
 the late (``-max``) or early (``-min``) latency of the reference register,
 and an output delay the budget minus it. For example, the link inputs are
-``-max 785.4`` and ``-min 279.9`` at the slow corner (450 ps plus 335.4 ps)
-and ``-max 649.6`` and ``-min 170.1`` at the fast one. Each file lists the
+``-max 786.9`` and ``-min 283.7`` at the slow corner (450 ps plus 336.9 ps)
+and ``-max 649.2`` and ``-min 172.2`` at the fast one (release 1.2). Each file lists the
 latencies and the reference register in a comment. Read into OpenROAD with the
 final database and the sign-off parasitics, each file gives the committed
 constraints' worst setup and hold slack to within 0.05 ps (``make
@@ -281,27 +282,20 @@ The block has full scan with 16 chains, stitched after global placement:
 ==========  ============  ==========  =====================
 chains      clock         flops each  scan ports
 ==========  ============  ==========  =====================
-0 and 7     ``clk``       1,500       ``scan_in[c]``, ``scan_out[c]``
-1 to 6,     ``clk``       1,501       ``scan_in[c]``, ``scan_out[c]``
-8 to 14
-15          ``reg_clk``   89          ``scan_in[15]``, ``scan_out[15]``
+0           ``clk``       1,501       ``scan_in[c]``, ``scan_out[c]``
+1 to 14     ``clk``       1,502       ``scan_in[c]``, ``scan_out[c]``
+15          ``reg_clk``   92          ``scan_in[15]``, ``scan_out[15]``
 ==========  ============  ==========  =====================
 
-In release 1.1 the ECO inserts its sixteen flops into chains 4, 5 and 6,
-each between two flops of its own clock leaf. Those chains then hold 1,503,
-1,509 and 1,507 flops, the others keep their lengths, and a full load takes
-1,509 ``clk`` cycles.
-
 The chain order is written by the flow into ``menkib_srt.scan_chains`` beside
-the final database (flop, chain and position), and for release 1.1 by the ECO
-into ``build/link_enable/netlist/menkib_srt.scan_chains``. The scan flops have only an
-inverting output, so a chain of odd length inverts its pattern.
+the synthesized netlist (chain, position and flop). The scan flops have only
+an inverting output, so a chain of odd length inverts its pattern.
 
 To shift, hold ``scan_en`` high, keep ``rst_n`` and ``reg_rst_n`` high, and
 run both clocks at 100 MHz. Drive ``scan_in`` and sample ``scan_out`` away
 from the rising edge of the chain's clock (the project's scan shift
-simulation drives and samples on the falling edge). A full load takes 1,501
-``clk`` cycles in release 1.0. The clock gates take their test enable from ``scan_en``, so
+simulation drives and samples on the falling edge). A full load takes 1,502
+``clk`` cycles. The clock gates take their test enable from ``scan_en``, so
 every flop shifts. The block is timed in the shift mode with the scan ports'
 budgets of 400 ps against the same mean clock arrival. The ``func`` models
 carry the setup, hold and clock-to-output arcs of every scan port, so the

@@ -294,7 +294,7 @@ before the reset is neither performed nor acknowledged again, and the port
 takes the next request once it has sampled ``reg_req`` low. A request that
 the core had already performed when the port was reset, but whose acknowledge
 the port had not shown, is performed a second time, so a W1C clear or a
-counter read cut off in that way acts twice.
+counter clear cut off in that way acts twice.
 
 The port keeps that record in a flip-flop that neither reset alone clears.
 Both resets together clear it, so that it has a value after power-up, where

@@ -321,7 +321,10 @@ its acknowledge, which returns through a two-flop synchronizer. Address, write
 data, write enable and read data are held stable by the four-phase handshake
 and cross as qualified data. The core's read-data register is loaded only by
 a read and is not reset. The register side takes a new request only when the
-synchronized acknowledge is low. Counters are cleared by a write, never by a
+synchronized acknowledge is low. From release 1.2 it also takes none while
+the host still holds a request that the port has acknowledged, which one
+flip-flop records across a register-port reset (interface specification,
+Resets). Counters are cleared by a write, never by a
 read, and no read has a side effect, so an access that a core reset makes the
 core repeat is harmless. The register map and the handshake are in the
 interface specification.
@@ -330,8 +333,8 @@ From release 1.1 the register block also holds ``LINK_ENABLE`` in eight flops
 beside the phi offsets. It has its own write decode at 0x0C, takes bits 7:0 of
 the held write data, and is read back on bits 7:0. The held write data is the
 qualified data of the existing crossing, so the register adds no new crossing.
-The eight ``link_enable`` wires run to the link units along the route of the
-phi offsets, with less logic behind them.
+The eight ``link_enable`` wires run to the link units as the phi offsets do,
+with less logic behind them.
 
 Clocks, resets and modes
 ------------------------
@@ -347,10 +350,13 @@ reg_clk    reg_clk    10 ns in both modes           register port
 passes through a two-flop synchronizer in its own domain and acts as a
 synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
 reset. The effect of each reset alone is given in the interface specification.
+From release 1.2 ``rst_n`` also passes a second two-flop synchronizer on
+``reg_clk``, which only the register port's record of an acknowledged request
+uses: that record is cleared only while both resets are active.
 
 The minimum length of ``rst_n`` is the longer of 40 ``clk`` cycles and four
-``reg_clk`` periods (40 cycles at the functional clocks). It must cover the two-flop reset synchronizer and the
-full return of a handshake through both synchronizers, so that the register
+``reg_clk`` periods (40 cycles at the functional clocks). It must cover the
+two-flop reset synchronizer and the full return of a handshake through both synchronizers, so that the register
 side sees an acknowledge drop before the core can take the same request again.
 The minimum length of ``reg_rst_n`` is four ``reg_clk`` periods, for the same
 handshake in the other direction. Every pipeline of the core is cleared by its
@@ -407,8 +413,10 @@ nodes. These cells are the data path that the function needs.
 
 The RTL of release 1.1 adds one flop to each link unit (``window_enable``)
 and eight to the register block (``LINK_ENABLE``), with their select and
-decode logic. The cells that the change adds to the routed block are counted
-by the ECO's own sign-off.
+decode logic, and release 1.2 adds three flops to the register port (the
+record of an acknowledged request and the synchronizer of ``rst_n``). Release
+1.2 takes this RTL through the whole flow, and its cell counts are in the
+README.
 
 Floorplan
 ---------

@@ -37,37 +37,37 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # latency for -max and the early one for -min. The latency differs between corners, so every corner has
 # its own file. Clock latency at this corner (ps):
 #   clock       mean   early    late  register
-#   clk        184.8   170.9   198.8  g_lane[2].u_lane.u_tree_odd.g_middle[1].g_input[0].u_fifo.entry1[59]$_DFF_P_/CLK
-#   reg_clk     74.7    69.4    80.1  u_port.addr_in[3]$_DFF_P_/CLK
+#   clk        185.7   172.2   199.2  g_lane[0].u_lane.u_tree_even.g_middle[1].g_input[0].u_fifo.popped[5]$_SDFF_PP0_/CLK
+#   reg_clk     78.4    73.5    84.6  u_port.addr_held[1]$_DFFE_PP_/CLK
 
 # Links, 450 ps
-set_input_delay -max 648.8 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
-set_input_delay -min 170.9 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
+set_input_delay -max 649.2 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
+set_input_delay -min 172.2 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
 
 # Lanes, 550 ps
-set_output_delay -max 351.2 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
-set_output_delay -min -170.9 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
+set_output_delay -max 350.8 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
+set_output_delay -min -172.2 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
 
 # Event sync, 400 ps
-set_input_delay -max 598.8 -clock clk [get_ports {evt_sync}]
-set_input_delay -min 170.9 -clock clk [get_ports {evt_sync}]
+set_input_delay -max 599.2 -clock clk [get_ports {evt_sync}]
+set_input_delay -min 172.2 -clock clk [get_ports {evt_sync}]
 
 # Register port, 4000 ps
-set_input_delay -max 4080.1 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -min 69.4 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -max 3919.9 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -min -69.4 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -max 4084.6 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -min 73.5 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -max 3915.4 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -min -73.5 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains, 400 ps
 # Chains 0 to 14 shift on clk and chain 15 on reg_clk.
-set_input_delay -max 598.8 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -min 170.9 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -max 201.2 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -min -170.9 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -max 480.1 -clock reg_clk [get_ports {scan_in[15]}]
-set_input_delay -min 69.4 -clock reg_clk [get_ports {scan_in[15]}]
-set_output_delay -max 319.9 -clock reg_clk [get_ports {scan_out[15]}]
-set_output_delay -min -69.4 -clock reg_clk [get_ports {scan_out[15]}]
+set_input_delay -max 599.2 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -min 172.2 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -max 200.8 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -min -172.2 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -max 484.6 -clock reg_clk [get_ports {scan_in[15]}]
+set_input_delay -min 73.5 -clock reg_clk [get_ports {scan_in[15]}]
+set_output_delay -max 315.4 -clock reg_clk [get_ports {scan_out[15]}]
+set_output_delay -min -73.5 -clock reg_clk [get_ports {scan_out[15]}]
 
 # Register port crossings
 # Request and acknowledge pass two-flop synchronizers, and address, write data and read data are held by

@@ -37,37 +37,37 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # latency for -max and the early one for -min. The latency differs between corners, so every corner has
 # its own file. Clock latency at this corner (ps):
 #   clock       mean   early    late  register
-#   clk        307.7   281.0   334.3  g_lane[2].u_lane.u_tree_odd.g_middle[0].g_input[1].u_fifo.head_data[6]$_DFF_P_/CLK
-#   reg_clk    120.6   111.6   129.6  u_port.addr_in[4]$_DFF_P_/CLK
+#   clk        310.3   283.7   336.9  g_lane[0].u_lane.g_pair[1].u_write.forward_data[3]$_DFF_P_/CLK
+#   reg_clk    125.3   115.3   134.6  u_reg_reset_sync.u_stage1$_DFF_P_/CLK
 
 # Links, 450 ps
-set_input_delay -max 784.3 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
-set_input_delay -min 281.0 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
+set_input_delay -max 786.9 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
+set_input_delay -min 283.7 -clock clk [get_ports {link*_data[*] link*_valid link*_sof link*_tag[*]}]
 
 # Lanes, 550 ps
-set_output_delay -max 215.7 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
-set_output_delay -min -281.0 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
+set_output_delay -max 213.1 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
+set_output_delay -min -283.7 -clock clk [get_ports {lane*_data[*] lane*_valid lane*_sof}]
 
 # Event sync, 400 ps
-set_input_delay -max 734.3 -clock clk [get_ports {evt_sync}]
-set_input_delay -min 281.0 -clock clk [get_ports {evt_sync}]
+set_input_delay -max 736.9 -clock clk [get_ports {evt_sync}]
+set_input_delay -min 283.7 -clock clk [get_ports {evt_sync}]
 
 # Register port, 4000 ps
-set_input_delay -max 4129.6 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -min 111.6 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -max 3870.4 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -min -111.6 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -max 4134.6 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -min 115.3 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -max 3865.4 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -min -115.3 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains, 400 ps
 # Chains 0 to 14 shift on clk and chain 15 on reg_clk.
-set_input_delay -max 734.3 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -min 281.0 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -max 65.7 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -min -281.0 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -max 529.6 -clock reg_clk [get_ports {scan_in[15]}]
-set_input_delay -min 111.6 -clock reg_clk [get_ports {scan_in[15]}]
-set_output_delay -max 270.4 -clock reg_clk [get_ports {scan_out[15]}]
-set_output_delay -min -111.6 -clock reg_clk [get_ports {scan_out[15]}]
+set_input_delay -max 736.9 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -min 283.7 -clock clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -max 63.1 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -min -283.7 -clock clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -max 534.6 -clock reg_clk [get_ports {scan_in[15]}]
+set_input_delay -min 115.3 -clock reg_clk [get_ports {scan_in[15]}]
+set_output_delay -max 265.4 -clock reg_clk [get_ports {scan_out[15]}]
+set_output_delay -min -115.3 -clock reg_clk [get_ports {scan_out[15]}]
 
 # Register port crossings
 # Request and acknowledge pass two-flop synchronizers, and address, write data and read data are held by
