@@ -136,17 +136,16 @@ The port budgets (link inputs 450 ps, lane outputs 550 ps, ``evt_sync``
 400 ps, register port 4 ns, scan ports 400 ps) count from the clock edge at
 the block's own registers, not from its clock pins. The block's clock tree
 adds this mean latency from each clock pin to its registers (release 1.2,
-run 20, from the hand-off SDCs; the typical corner was not measured on this
-block):
+run 20, from the sign-off's port-register skew):
 
 ===========  =========  ===========  =========
 clock        slow (SS)  typical      fast (FF)
 ===========  =========  ===========  =========
-``clk``      310 ps     (not run)    186 ps
-``reg_clk``  125 ps     (not run)    78 ps
+``clk``      310 ps     230 ps       186 ps
+``reg_clk``  125 ps     95 ps        78 ps
 ===========  =========  ===========  =========
 
-The registers at the ports lie within 37.3 ps of that mean at the slow
+The registers at the ports lie within 21.4 ps of that mean at the slow
 corner. A link word must therefore arrive at its pin no later than 450 ps
 after ``clk`` reaches the block's registers, which is 760 ps after the edge
 at the ``clk`` pin at the slow corner. A lane output is valid 550 ps before
@@ -210,13 +209,13 @@ that run from y = 2.151 um to 137.709 um. The 26 ``VSS`` straps start at
 x = 5.36 um and the 25 ``VDD`` straps at x = 8.56 um, both at a pitch of
 10.8 um. The chip's M9 straps must lie over them, since the LEF leaves M9
 open only in a column 1 um wider on each side than each strap. At the typical corner, in the sustained workload of the testbench,
-one instance draws 157.5 mW, so about 225 mA at 0.7 V, and the sixteen SRAMs
-take 136.2 mW of it. This figure rests on the SRAM model's Liberty and the
+one instance of release 1.2 draws 157.7 mW (run 20), so about 225 mA at
+0.7 V, and the sixteen SRAMs take most of it (136.2 mW in release 1.0). This figure rests on the SRAM model's Liberty and the
 specification's 3 mW per SRAM and is an estimate. The four instances need
 about 630 mW.
 
 Inside the block the static drop is at most 3% per rail (21 mV at 0.7 V). The
-block uses 2.12% on VDD (14.8 mV) and 1.47% on VSS, with each SRAM counted at
+block uses 2.16% on VDD (15.1 mV) and 1.47% on VSS (run 20), with each SRAM counted at
 8.51 mW. The chip's grid drop to the block's M9 pins adds to this, so the
 chip must budget its own share of the total drop from the chip's supply pins
 down to the M9 straps.
@@ -306,11 +305,9 @@ delivered.
 Margins
 -------
 
-The signed-off block has +17.0 ps of setup slack at the slow corner and
-+4.4 ps of hold slack at the fast corner (+5.6 ps at the slow corner), in
-runs 15 and 16. Both worst hold paths start at input ports
-(``link0_data[36]`` at the fast corner, ``scan_in[1]`` at the slow one), so
-they depend on the input budgets above. A chip that times the block flat
+The release 1.2 block has +3.4 ps of setup slack at the slow corner (a
+clock-gate enable in lane 3) and +4.9 ps of hold slack at the fast corner
+(+7.3 ps at the slow corner), both on internal paths (run 20). A chip that times the block flat
 rather than from its views may see hold a few picoseconds from these figures.
 
 Estimates
@@ -320,6 +317,6 @@ The SRAM model (``fakeregfile_128x64``) has one typical timing view and no
 layout. Paths into and out of the SRAMs are timed with 10% derates on the
 SRAM's own arcs, so their slacks are estimates: the thinnest is hold into an
 SRAM's write data, +5.0 ps at the fast corner, and setup into an SRAM has
-+66.2 ps at the slow corner (``make sram-paths``). The power and IR figures
++19.1 ps at the slow corner (``make sram-paths``, release 1.2, run 20). The power and IR figures
 above rest on the same model and are estimates. The GDS carries the SRAMs as
 abstracts, so the chip's final GDS must merge the real macro layout.

@@ -9,60 +9,84 @@ output lane, one stub per cycle, 70 cycles after the event's `evt_sync`. It is
 one flat ASAP7 block at 1.0 GHz, built with OpenROAD-flow-scripts and the
 project's own Tcl.
 
-![floorplan: the sixteen SRAMs along the north edge; lane tiles 0 to 3 from west to east in green, yellow, teal and magenta, each with its four SRAMs; the eight link units in orange along the south edge, where the link pins are](doc/images/menkib_srt_floorplan.png)
+![floorplan of the release 1.2 block (run 20): the sixteen SRAMs along the north edge; lane tiles 0 to 3 from west to east in green, yellow, teal and magenta, each with its four SRAMs; the eight link units in orange along the south edge, where the link pins are](doc/images/menkib_srt_floorplan.png)
+
+**Release 1.2 is the block for the chip.** It is release 1.0's RTL with the
+per-link enable register `LINK_ENABLE` (0x0C) and a repair of the register
+port, both as patches in `eco/`, taken through the whole flow of release 1.0
+(`make release-1.2`). Its block gives **`SIGNOFF PASS menkib_srt_1_2: 29 passed`** (run 20, on the
+stages of commit 0525b2a, with `signoff/pending` empty and the nine
+committed views in `views/` rebuilt equal). It is not declared yet: the
+release run (one `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a
+clean clone, which now builds and signs off this block) has not been run on
+it.
 
 **Release 1.0 is commit 752563c, signed off: `SIGNOFF PASS` with the
-release bars (run 16).** One `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of that commit rebuilt the block from the frozen RTL to GDS,
-wrote the hand-off views equal to the committed ones in `views/`, ran
-`signoff run signoff/menkib_srt.toml --release` whole (29 passed, nothing
-open, `signoff/pending` empty) and the project's own and view checks. The
-release notes are `doc/release.rst`. Release 1.0's hand-off views are those
-of commit 752563c.
+release bars (run 16).** Its hand-off views and bus plan are those of that
+commit. Release 1.1 (the link enable as an ECO on release 1.0's routed
+block) was signed off in run 19 but never declared; its ECO stages
+(`eco/link_enable.mk` and the scripts it names, `signoff/menkib_srt_link_enable.toml`,
+`tests/cases/eco_touch`) stay in the tree outside the build and CI, and run
+at commit a36ad7b.
 
-**Release 1.1 (link enable) is built and its block gives `SIGNOFF PASS`
-(run 19), but it is not declared:** the release run on a clean clone has not
-been run. It adds the per-link enable register `LINK_ENABLE` (0x0C) as a
-functional ECO on the routed block of release 1.0; see the section on
-release 1.1 below. The picture shows the floorplan of the 1.1 block (run
-19): the ECO keeps every cell of release 1.0 in place.
+**The register-port fault.** In release 1.0 and in the 1.1 block, a request
+that the host has seen acknowledged and still holds high when a
+register-port reset ends is performed and acknowledged a second time, so a
+host that is slow to lower `reg_req` takes a stale acknowledge as the answer
+to its next request, loses a write that follows, or has a W1C clear act
+twice. Release 1.2 is free of it (interface, Resets; release notes).
 
 ## Targets and results
 
-These are release 1.0's figures. Every one comes from run 16, the clean
-rebuild of commit 752563c (run 16's record), and equals run 15's.
+These are release 1.2's figures, from run 20 (run 20's record and the
+`menkib_srt_1_2` rows of `runs/signoff.csv`), with release 1.0's (run 16,
+752563c) beside them.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.2 (run 20) | release 1.0 (run 16) |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +17.0 ps worst slack (extracted, 5% OCV) | run 16, 752563c |
-| hold at FF (and SS) | met | +4.4 ps at FF, +5.6 ps at SS, in both modes | run 16, 752563c |
-| register clock | 100 MHz, asynchronous | constrained as such; `crossings` passes | run 16, 752563c |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | run 16, 752563c |
-| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | met; port-register skew 37.3 ps at SS | run 16, 752563c |
-| scan shift | 100 MHz | setup +239.3 ps, hold +4.4 ps (`shift` mode); every chain shifts (`make check-own`) | run 16, 752563c |
-| slew, clock-pin slew | 320 ps, 60 ps | 285 ps, 48.6 ps | run 16, 752563c |
-| latency, first stub | at most 76 cycles | 70 cycles | run 16, 752563c |
-| event span | at most 64 cycles | 64 | run 16, 752563c |
-| throughput | one stub per cycle per lane | 4.000 stubs per cycle | run 16, 752563c |
-| SLVT share | at most 25% | 4.95% (5,430 of 109,639 cells) | run 16, 752563c |
-| static IR drop | at most 3% per rail | 2.12% VDD, 1.47% VSS (estimate) | run 16, 752563c |
-| outline | 2:1, long edge south, 52% at the start; locked goal 39,121 to 39,122 um2 | 279.72 x 139.86 um, 39,121.6 um2, 52.4% at the start of placement | run 16, 752563c |
-| size | about 50,000 cells | 92,518 after synthesis, 109,639 routed | run 16, 752563c |
-| DRC, LVS | clean | pass (DRC on 79 of 392 windows; seven draws on this layout in runs 14 and 15) | run 16, 752563c |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 97.7% lines, 97.4% branches; 30 of 30, 20 of 20 | run 16, 752563c |
-| power at the workload | (no limit) | 157.5 mW at TT (estimate) | run 16, 752563c |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +3.4 ps worst slack (extracted, 5% OCV) | +17.0 ps |
+| hold at FF (and SS) | met | +4.9 ps at FF, +7.3 ps at SS, in both modes | +4.4 ps, +5.6 ps |
+| register clock | 100 MHz, asynchronous | constrained as such; `crossings` passes | the same |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of every mode; `sdc` passes | the same |
+| port budgets | links 450 ps, lanes 550 ps, `evt_sync` 400 ps, register port 4 ns | met; port-register skew 21.4 ps at SS | met; 37.3 ps |
+| scan shift | 100 MHz | setup +211.9 ps, hold +4.9 ps (`shift` mode); 16 of 16 chains shift (`make release-1.2-check-own`) | +239.3 ps, +4.4 ps |
+| slew, clock-pin slew | 320 ps, 60 ps | 301.5 ps, 56.6 ps | 285 ps, 48.6 ps |
+| latency, first stub | at most 76 cycles | 70 cycles | 70 |
+| event span | at most 64 cycles | 64 | 64 |
+| throughput | one stub per cycle per lane | 4.000 stubs per cycle | 4.000 |
+| SLVT share | at most 25% | 5.12% (5,602 of 109,512 cells) | 4.95% |
+| static IR drop | at most 3% per rail | 2.16% VDD, 1.47% VSS (estimate) | 2.12%, 1.47% |
+| outline | 2:1, long edge south, 52% at the start; locked goal 39,121 to 39,122 um2 | 279.72 x 139.86 um, 39,121.6 um2, 52.6% at the start of placement | the same, 52.4% |
+| size | about 50,000 cells | 92,918 after synthesis, 109,512 routed | 92,518, 109,639 |
+| DRC, LVS | clean | pass (DRC on 79 of 392 windows) | pass |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 97.8% lines, 97.6% branches; 30 of 30, 20 of 20 | 97.7%, 97.4%; 30 of 30, 20 of 20 |
+| power at the workload | (no limit) | 157.7 mW at TT (estimate) | 157.5 mW |
 
 ## Closed and open
 
-Closed: the specification, interface and RTL at full size (frozen at
-2cd255c), the testbench through `signoff` with coverage and mutants, the
-flow to GDS with the repair stage, the whole sign-off with `signoff/pending`
-empty, the bus plan against the routed block, the own checks (scan shift,
-four-state, SLVT, bus plan), and the hand-off views with their checks.
+Closed: the specification, interface and RTL at full size (release 1.0's
+frozen at 2cd255c, with the two patches of release 1.2 in `eco/`), the
+testbench through `signoff` with coverage and mutants, the flow to GDS with
+the repair stage, the whole sign-off of the release 1.2 block with
+`signoff/pending` empty, the bus plan against that block (`doc/bus_plan.rst`),
+the own checks (scan shift, four-state, SLVT, bus plan, each also failing on
+its damaged input) and the floorplan check on it, and its hand-off views (the
+LEF and pin order byte-equal to release 1.0's).
 
 Open and weak points:
 
-- Hold margins are thin (+4.4 ps at FF, +5.6 ps at SS, both from input ports).
+- Release 1.2 is not declared: its release run on a clean clone has not
+  been run, and `signoff` ran on it without `--release`.
+- Setup margin at SS is thin: +3.4 ps, on a clock-gate enable in lane 3.
+- Hold margins are thin (+4.9 ps at FF, +7.3 ps at SS), and the clock-pin
+  slew is 56.6 ps against 60 ps.
+- A register host that keeps `reg_req` high across a reset of both domains
+  gets that request again; no bench run covers this case (design review, C3,
+  P2).
+- The view checks (`make release-1.2-check-views` and its damaged copies)
+  were still running when these figures were written (run 20's record).
+- The integration notes' Liberty comparison figures are release 1.0's; the
+  other timing, power, IR and scan figures there are release 1.2's.
 - DRC runs on 79 of 392 windows per draw; the whole die has not been run at once.
 - The Liberty models keep only the longest clock-to-output, so the chip adds
   35 ps of hold margin at the block's outputs (integration notes, Timing models).
@@ -70,109 +94,32 @@ Open and weak points:
   estimates; the IR analysis counts 8.51 mW per SRAM against the
   specification's 3 mW.
 - The size is 1.8 times the statement's estimate.
-- Databases repeat in content but not bit for bit after the clock tree.
-
-Release 1.1 adds to these: its setup margin is thinner (+8.3 ps at SS), its
-route stage needs 39.4 GB and runs alone, and its release run is still to
-come (section below).
+- Detailed routing needs 41.1 GB and 2 h at 12 threads, so nothing heavy runs
+  beside it.
 
 The run-by-run account is in `runs/history.rst` and the run records.
 
-## Release 1.1: link enable
-
-A word of a link whose `LINK_ENABLE` bit is 0 for an event is never
-accepted, so a failed or unpowered front-end link can be taken out of the
-sector without stopping it. The enable is latched per event like
-`PHI_OFFSET`, resets to 0xFF (the block then behaves as release 1.0), and
-leaves latency, event span and throughput where they are (interface,
-Register map). The change is an ECO on release 1.0's routed block:
-`rtl/`, `tb/`, `constraints/` and the flow stay as they are, so `make`
-still rebuilds the 1.0 database (a clean clone gave run 16's netlist and
-placed database again, run 17). `eco/` holds the RTL patch, the testbench
-and model patch, and the stages that `make link-enable` runs on the routed
-1.0 block:
-
-- the netlist patch at the smallest point (98 cells added, none moved or
-  removed);
-- the route of the changed nets in a scratch session, with the held nets
-  near their guides as plain FIXED wiring and every other net as special
-  wiring, checked once spliced by the router's own rule check;
-- the splice and fill;
-- threshold-voltage swaps for timing and slew with release 1.0's repair
-  script (no wire moves);
-- the final report and GDS.
-
-`signoff/menkib_srt_link_enable.toml` is its sign-off, with the same limits,
-a `[frozen]` table against the 1.0 block and goals on the size of the change.
-
-**Sign-off of the 1.1 block (run 19, from the stages of commit 6a44069 on
-run 16's block): `SIGNOFF PASS menkib_srt_link_enable: 30 passed`**, with
-`signoff/pending` empty, the `[frozen]` table and the ECO's goals passed,
-and the nine committed views in `views/` rebuilt equal (`rebuilt`); its
-figures are the `menkib_srt_link_enable` rows of `runs/signoff.csv`
-(written by that run's `--record`). It was not run with `--release`, and
-release 1.1 is not declared: the release run (one `make signoff
-SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a clean clone, about six hours)
-has not been run. Release 1.0's configuration, run again in the same
-session on run 16's block with the 1.1 views in `views/` and `signoff/pending`
-empty, gave `SIGNOFF PASS menkib_srt: 29 passed` (not with `--release`).
-
-| target | 1.1 block (run 19) | release 1.0 (run 16) |
-|---|---|---|
-| setup at SS, 1.0 GHz | +8.3 ps (`u_core_reset_sync` to `g_link[2]...run_count[9]`) | +17.0 ps |
-| hold at FF (and SS) | +5.0 ps at FF, +6.8 ps at SS | +4.4 ps, +5.6 ps |
-| slew (limit 320 ps) | 311.7 ps | 285 ps |
-| latency, event span, throughput | 70 cycles, 64, 4.000 stubs per cycle | the same |
-| change | 98 cells added, 0 removed, 0 moved, 28 swapped between threshold-voltage variants, 401 nets rerouted | |
-| SLVT share | 4.99% (5,475 of 109,737 cells) | 4.95% |
-| static IR drop | 2.12% VDD (estimate) | 2.12% |
-| DRC, LVS, routing | pass (DRC on 79 of 392 windows) | pass |
-| equivalence | 6 of 6, with the resynthesized patched RTL | 6 of 6 |
-| bench, gate simulation | 12 runs, 24 of 24 gate-level runs | 12 runs |
-| coverage, mutants | 97.8% lines, 97.5% branches; 30 of 30, 20 of 20 | 97.7%, 97.4%; 30 of 30, 20 of 20 |
-| scan shift | 16 of 16 chains shift 64 bits through 22,618 flops | 16 of 16 |
-| LEF, pin order | equal to release 1.0's | |
-
-The project's own checks passed on the 1.1 block in the same session (scan
-shift, four-state on the patched RTL and its netlist, SLVT share, and the
-bus plan against the 1.1 block's own generated plan), and so did the view
-checks and their damaged-input runs.
-
-How the route got there is in run 19's record: with every unchanged net
-held as special wiring, as the plan prescribed, the detailed router does
-not apply corner spacing between its wires and that wiring (run 18's
-failures). The stage now keeps the held nets near the changed nets' guides
-as plain nets with FIXED wiring, which the router checks for every rule and
-never moves (22,487 nets; peak 39.4 GB, 44 min at 10 threads, alone on the
-machine), and checks the spliced route with the router's own rule check.
-
-## Running
 ## Running
 
-`make ci` runs the landing checks (what `.ci/run` calls): the testbench,
-coverage and mutants through `signoff`, the flow through global placement,
-the constraint, floorplan and scan checks on that database, `signoff run
---early`, and the link-enable patches applied with the ECO's bench (`signoff
---only lock,design,bench` on its configuration) with the route stage's
-violation count on its test reports. It ends with a line `ci: N
-passed, N failed`. On a clean clone of commit 6816eda with an empty home it
-passed 7 of 7 in 13 min 52 s, beside a sign-off run of release 1.0 on 6
-threads. Global placement of the full
-block is most of it.
+`make ci` runs the landing checks (what `.ci/run` calls) on the release 1.2
+block: the patched copies of the RTL and testbench, the testbench, coverage
+and mutants through `signoff`, the flow through global placement, the
+constraint, floorplan and scan checks on that database, and `signoff run
+--early`. It ends with a line `ci: N passed, N failed`. On a clean clone of commit 9dcb6e3 with an empty home it passed 6 of 6 in
+21 min 11 s, beside the layout run of run 20.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, routes the
-link-enable ECO's changed nets alone, and then runs two chains side by side:
-`signoff run signoff/menkib_srt.toml` with the project's own checks on the
-1.0 block (scan shift, four-state, SLVT share, bus plan, each also on a
-damaged input), and the ECO's splice, GDS and hand-off views (`make
-link-enable-views`), `signoff run signoff/menkib_srt_link_enable.toml`, and
-the own checks and view checks of the 1.1 block. Release 1.0's own chain took
-4 h 13 min in run 16 with `SIGNOFF_CORES=12` (detailed routing 1 h 47 min,
-with a peak of 41.7 GB); the ECO's route comes before the two chains
-(44 min and 39.4 GB for its pass in run 19, and 6 min for its check), and
-its VT-swap repair, final report and GDS take about 17 min more. Make `build/` a link to a folder
-with room for about 25 GB first. `make signoff SIGNOFF_ARGS=--release`
-applies the release bars to both configurations.
+`make signoff` builds the release 1.2 block from a clean checkout to GDS
+(the whole flow with the repair stage, `make release-1.2`), writes its
+hand-off views (`make release-1.2-views`), runs `signoff run
+signoff/menkib_srt_1_2.toml`, and then the project's own checks (scan shift,
+four-state, SLVT share, bus plan, each also on a damaged input), the
+floorplan check and the view checks with their damaged copies. In run 20 the flow took 3 h 41 min (detailed routing 2 h 1 min at a peak
+of 41.1 GB), the views 18 min and the sign-off with `SIGNOFF_CORES=12`
+32 min.
+Make `build/` a link to a folder with room for about 25 GB first. `make
+signoff SIGNOFF_ARGS=--release` applies the release bars. Release 1.0's
+block is still built by `make eco` from the frozen RTL and signed off by
+`make signoff-run`.
 
 The specification, interface, integration notes, bus plan, design review
 and release notes are in `doc/`, the hand-off views in `views/`, and the run
