@@ -161,7 +161,12 @@ clock-to-output against the block's clock ports, with the clock tree inside.
 They were written without the OCV derates of the sign-off (5% on cells and
 wires, 10% on the SRAM), so the chip applies its own derates to them. Each
 model was compared in a wrapper with the flat block on the same parasitics
-(``make check-liberty``). Setup and hold agree to 0.01 ps, and the longest
+(``make check-liberty``). The figures below are release 1.0's. On the
+release 1.2 block the models lack the setup arc from ``rst_n`` to ``clk``,
+because ``rst_n`` now also feeds a synchronizer on ``reg_clk`` and the model
+keeps only that arc, so the chip must time ``rst_n`` to ``clk`` from the
+netlist or hold it to the 1 ns bound of the constraints. On release 1.0's
+block setup and hold agree to 0.01 ps, and the longest
 clock-to-output to 3.6 ps, the model being the earlier, since it puts the
 4 fF load at the driver without the wire to the pin.
 

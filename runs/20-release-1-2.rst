@@ -110,6 +110,23 @@ The bus plan was written from this block by ``make bus-plan`` first, so
 ``check-bus-plan`` compares it with itself here; the release run is where it
 is held to a rebuilt block.
 
+The view checks, ``make release-1.2-check-views`` and its damaged copies::
+
+    PASS check-lef: build/release_1_2/views/menkib_srt.lef matches the routed database and the pin order file
+    FAIL check-liberty slow: rst_n setup to clk is in the block but not in the model
+    FAIL check-liberty slow: rst_n setup to reg_clk is in the model but not in the block
+    FAIL check-liberty slow: 2 of 1899 port figures differ or are missing
+    PASS check-lef-bad: the LEF check failed on each of its four damaged copies
+    FAIL check-liberty-bad: other setup or hold figures failed too
+
+The same two lines fail at the typical and fast corners. The repair adds a
+synchronizer of ``rst_n`` on ``reg_clk``, so ``rst_n`` has a setup bound to
+both clocks in the block, and the timing model written by
+``write_timing_model`` keeps only its arc to ``reg_clk``. The damaged-copy
+run of the Liberty check fails because those lines fail as well. Both stand
+in ``signoff/pending``; the fix belongs in the view generation or in the
+check, and is not made yet. HANDOFFREC
+
 Bench
 -----
 

@@ -83,8 +83,12 @@ Open and weak points:
 - A register host that keeps `reg_req` high across a reset of both domains
   gets that request again; no bench run covers this case (design review, C3,
   P2).
-- The view checks (`make release-1.2-check-views` and its damaged copies)
-  were still running when these figures were written (run 20's record).
+- The Liberty check fails on the 1.2 block (listed in `signoff/pending`):
+  `rst_n` now also feeds a synchronizer on `reg_clk`, so the block has setup
+  arcs from `rst_n` to both clocks, and `write_timing_model` kept only the one
+  to `reg_clk` (2 of 1,899 port figures at each corner). Its damaged-copy run
+  fails for the same reason. The LEF check and its damaged copies pass; the
+  hand-off SDC check is in run 20's record.
 - The integration notes' Liberty comparison figures are release 1.0's; the
   other timing, power, IR and scan figures there are release 1.2's.
 - DRC runs on 79 of 392 windows per draw; the whole die has not been run at once.
