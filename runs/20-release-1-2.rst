@@ -125,7 +125,17 @@ both clocks in the block, and the timing model written by
 ``write_timing_model`` keeps only its arc to ``reg_clk``. The damaged-copy
 run of the Liberty check fails because those lines fail as well. Both stand
 in ``signoff/pending``; the fix belongs in the view generation or in the
-check, and is not made yet. HANDOFFREC
+check, and is not made yet.
+
+The hand-off SDC check, run on its own after that stop
+(``make check-handoff-sdc`` for the 1.2 block), passes in every case::
+
+    PASS func SS: setup committed 3.424 hand-off 3.424, hold committed 7.345 hand-off 7.345 (ps)
+    PASS func FF: setup committed 290.354 hand-off 290.403, hold committed 4.936 hand-off 4.936 (ps)
+    PASS shift SS: setup committed 211.862 hand-off 211.862, hold committed 7.345 hand-off 7.345 (ps)
+    PASS shift FF: setup committed 573.866 hand-off 573.866, hold committed 4.936 hand-off 4.936 (ps)
+
+Its damaged-copy run was not run on this block.
 
 Bench
 -----

@@ -87,8 +87,9 @@ Open and weak points:
   `rst_n` now also feeds a synchronizer on `reg_clk`, so the block has setup
   arcs from `rst_n` to both clocks, and `write_timing_model` kept only the one
   to `reg_clk` (2 of 1,899 port figures at each corner). Its damaged-copy run
-  fails for the same reason. The LEF check and its damaged copies pass; the
-  hand-off SDC check is in run 20's record.
+  fails for the same reason. The LEF check and its damaged copies and the
+  hand-off SDC check pass; the hand-off SDC check's damaged copy was not run
+  on this block.
 - The integration notes' Liberty comparison figures are release 1.0's; the
   other timing, power, IR and scan figures there are release 1.2's.
 - DRC runs on 79 of 392 windows per draw; the whole die has not been run at once.
@@ -109,8 +110,9 @@ The run-by-run account is in `runs/history.rst` and the run records.
 block: the patched copies of the RTL and testbench, the testbench, coverage
 and mutants through `signoff`, the flow through global placement, the
 constraint, floorplan and scan checks on that database, and `signoff run
---early`. It ends with a line `ci: N passed, N failed`. On a clean clone of commit 9dcb6e3 with an empty home it passed 6 of 6 in
-21 min 11 s, beside the layout run of run 20.
+--early`. It ends with a line `ci: N passed, N failed`. On a clean clone of commit 5efcafa with an empty home it passed 6 of 6 in
+15 min 4 s, beside the view checks of run 20; later commits change documents
+and `signoff/pending` only.
 
 `make signoff` builds the release 1.2 block from a clean checkout to GDS
 (the whole flow with the repair stage, `make release-1.2`), writes its
