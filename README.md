@@ -15,8 +15,10 @@ project's own Tcl.
 per-link enable register `LINK_ENABLE` (0x0C) and a repair of the register
 port, both as patches in `eco/`, taken through the whole flow of release 1.0
 (`make release-1.2`). Its block gives **`SIGNOFF PASS menkib_srt_1_2: 29 passed`** (run 20, on the
-stages of commit 0525b2a, with `signoff/pending` empty and the nine
-committed views in `views/` rebuilt equal). It is not declared yet: the
+stages of commit 0525b2a, with no sign-off check open and the nine committed
+views in `views/` rebuilt equal). `signoff/pending` lists two of the
+project's own checks, the Liberty check and its damaged-copy run, which fail
+on this block (below). It is not declared yet: the
 release run (one `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a
 clean clone, which now builds and signs off this block) has not been run on
 it.
@@ -68,7 +70,7 @@ Closed: the specification, interface and RTL at full size (release 1.0's
 frozen at 2cd255c, with the two patches of release 1.2 in `eco/`), the
 testbench through `signoff` with coverage and mutants, the flow to GDS with
 the repair stage, the whole sign-off of the release 1.2 block with
-`signoff/pending` empty, the bus plan against that block (`doc/bus_plan.rst`),
+no sign-off check open, the bus plan against that block (`doc/bus_plan.rst`),
 the own checks (scan shift, four-state, SLVT, bus plan, each also failing on
 its damaged input) and the floorplan check on it, and its hand-off views (the
 LEF and pin order byte-equal to release 1.0's).
