@@ -59,22 +59,31 @@ proc measure {data_inputs} {
   set figures {}
   foreach port $data_inputs {
     set name [get_name $port]
-    foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
-      if {[$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
-      set clock [get_name [$end target_clk]]
-      set arrival [sta::time_sta_ui [$end data_arrival_time]]
-      set latency [sta::time_sta_ui [$end target_clk_delay]]
-      set margin [sta::time_sta_ui [$end margin]]
-      if {[$end min_max] eq "max"} {
-        set figure setup
-        set value [expr {$arrival - $latency + $margin}]
-      } else {
-        set figure hold
-        set value [expr {$latency + $margin - $arrival}]
+    # One search per capture clock: the paths under the reset's set_max_delay share one path group
+    # whatever clock captures them, so one search a port would keep only the worst of rst_n's two
+    # figures (to clk, and to reg_clk through its synchronizer there). Each search frees the paths of
+    # the one before, so each is read before the next.
+    foreach capture [all_clocks] {
+      foreach end [find_timing_paths -from $port -to $capture -path_delay min_max \
+        -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
+        set clock [get_name [$end target_clk]]
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set margin [sta::time_sta_ui [$end margin]]
+        if {[$end min_max] eq "max"} {
+          set figure setup
+          set value [expr {$arrival - $latency + $margin}]
+        } else {
+          set figure hold
+          set value [expr {$latency + $margin - $arrival}]
+        }
+        keep_worst figures "$name $clock $figure" $value
       }
-      keep_worst figures "$name $clock $figure" $value
     }
   }
+  # Outputs carry no path exception, so each capture clock is a path group of its own and one search
+  # gives the worst path to each.
   foreach port [all_outputs] {
     set name [get_name $port]
     foreach end [find_timing_paths -to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {

@@ -93,9 +93,11 @@ check-liberty: $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/block_$(corner)
 		cat $(LIBERTY_CHECK)/model_$$corner.log; \
 	done; exit $$status
 
-# A copy of the slow model with the setup of link3_data[17] made 20 ps later must fail there, and on no
-# other setup or hold figure.
+# Two damaged copies of the slow model. In the first, the setup of link3_data[17] is 20 ps later; in the
+# second, rst_n has lost its setup arc to reg_clk and keeps the one to clk. Each must fail on its own
+# damage, and on no other setup or hold figure.
 LIBERTY_BAD = $(LIBERTY_CHECK)/menkib_srt_slow_shifted.lib
+LIBERTY_BAD_ARC = $(LIBERTY_CHECK)/menkib_srt_slow_no_arc.lib
 check-liberty-bad: $(LIBERTY_CHECK)/block_slow.txt
 	awk '/^ *pin\("link3_data\[17\]"\)/ { inside = 1 } inside && /setup_rising/ { setup = 1 } \
 		inside && setup && /values\(/ { match($$0, /-?[0-9.]+/); \
@@ -107,7 +109,17 @@ check-liberty-bad: $(LIBERTY_CHECK)/block_slow.txt
 		$(LIBERTY_CHECK)/model_slow_shifted.log || { echo 'FAIL check-liberty-bad: a setup 20 ps late passed'; exit 1; }
 	test $$(grep -c '^FAIL check-liberty slow: .* \(setup\|hold\) to ' $(LIBERTY_CHECK)/model_slow_shifted.log) -eq 1 \
 		|| { echo 'FAIL check-liberty-bad: other setup or hold figures failed too'; exit 1; }
-	@echo "PASS check-liberty-bad: the check rejected the shifted setup of link3_data[17]"
+	awk '/^ *pin\("rst_n"\)/ { inside = 1 } \
+		inside && /^ *timing\(\) \{/ { held = $$0 "\n"; next } \
+		held != "" { held = held $$0 "\n"; if ($$0 ~ /^      \}$$/) { if (held !~ /related_pin : "reg_clk"/) printf "%s", held; else removed++; held = "" }; next } \
+		inside && /^    \}$$/ { inside = 0 } { print } END { exit removed != 1 }' $(VIEW_DIR)/menkib_srt_slow.lib > $(LIBERTY_BAD_ARC)
+	! CHECK_CORNER=slow CHECK_SIDE=model CHECK_DIR=$(LIBERTY_CHECK) CHECK_LIB=$(LIBERTY_BAD_ARC) \
+		$(STA) -no_init -no_splash -exit scripts/check_liberty.tcl > $(LIBERTY_CHECK)/model_slow_no_arc.log
+	grep -q '^FAIL check-liberty slow: rst_n setup to reg_clk is in the block but not in the model' \
+		$(LIBERTY_CHECK)/model_slow_no_arc.log || { echo 'FAIL check-liberty-bad: a missing arc of rst_n passed'; exit 1; }
+	test $$(grep -c '^FAIL check-liberty slow: .* \(setup\|hold\) to ' $(LIBERTY_CHECK)/model_slow_no_arc.log) -eq 1 \
+		|| { echo 'FAIL check-liberty-bad: other setup or hold figures failed beside the missing arc'; exit 1; }
+	@echo "PASS check-liberty-bad: the check rejected the shifted setup of link3_data[17] and the missing arc of rst_n to reg_clk"
 
 # Hand-off SDC per mode and corner
 # The port budgets are written against the clock ports with the latency of the committed reference

@@ -87,7 +87,7 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each taken through a two-flop synchronizer in its own domain"
+reason = "asynchronous reset inputs: rst_n through a two-flop synchronizer on clk (u_core_reset_sync) and a second on reg_clk (u_port_core_reset_sync, for the register port's record of an acknowledged request); reg_rst_n through one on reg_clk (u_reg_reset_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
