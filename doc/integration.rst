@@ -161,19 +161,17 @@ clock-to-output against the block's clock ports, with the clock tree inside.
 They were written without the OCV derates of the sign-off (5% on cells and
 wires, 10% on the SRAM), so the chip applies its own derates to them. Each
 model was compared in a wrapper with the flat block on the same parasitics
-(``make check-liberty``). The figures below are release 1.0's. On the
-release 1.2 block the models lack the setup arc from ``rst_n`` to ``clk``,
-because ``rst_n`` now also feeds a synchronizer on ``reg_clk`` and the model
-keeps only that arc, so the chip must time ``rst_n`` to ``clk`` from the
-netlist or hold it to the 1 ns bound of the constraints. On release 1.0's
-block setup and hold agree to 0.01 ps, and the longest
-clock-to-output to 3.6 ps, the model being the earlier, since it puts the
+(``make check-liberty``), each input against each clock that it reaches; the
+figures here are of the release 1.2 block and views of run 20. Setup and hold agree to 0.01 ps at every corner,
+``rst_n`` included, which has a setup arc to ``clk`` and one to
+``reg_clk`` (its two synchronizers), and the longest clock-to-output agrees
+to 3.8 ps, the model being the earlier, since it puts the
 4 fF load at the driver without the wire to the pin.
 
 ``write_timing_model`` keeps only the longest clock-to-output of each output.
 The shortest path to an output is therefore shorter in the block than in the
-model, by up to 29.6 ps at the slow corner, 19.7 ps at the typical and
-14.3 ps at the fast one (``scan_out``; the lanes up to 23.6 ps). For hold on
+model, by up to 27.8 ps at the slow corner, 18.3 ps at the typical and
+13.9 ps at the fast one (``scan_out``; the lanes up to 22.7 ps). For hold on
 paths that start at the block's outputs the chip must add a margin of 35 ps,
 or time those paths from the netlist and SPEF. The reset inputs have setup
 arcs only, from the bound on their wires, and ``scan_en`` has no arc, so the

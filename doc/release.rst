@@ -122,7 +122,8 @@ of its sign-off is in the README. Against release 1.0 it changes:
   the answer to its next request, a write that followed it was lost, and a
   W1C clear acted twice. The port records an acknowledged request in one
   flip-flop that only both resets together clear, through a new two-flop
-  synchronizer of ``rst_n`` on ``reg_clk``.
+  synchronizer of ``rst_n`` on ``reg_clk``. The Liberty models therefore
+  give ``rst_n`` a setup arc to ``reg_clk`` beside its arc to ``clk``.
 - The layout. Outline, pins, pin order, floorplan, power grid, clock
   structure and flow scripts are those of release 1.0, but every cell is
   placed and routed again, so the GDS, netlist, Liberty models, hand-off

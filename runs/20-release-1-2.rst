@@ -119,13 +119,18 @@ The view checks, ``make release-1.2-check-views`` and its damaged copies::
     PASS check-lef-bad: the LEF check failed on each of its four damaged copies
     FAIL check-liberty-bad: other setup or hold figures failed too
 
-The same two lines fail at the typical and fast corners. The repair adds a
-synchronizer of ``rst_n`` on ``reg_clk``, so ``rst_n`` has a setup bound to
-both clocks in the block, and the timing model written by
-``write_timing_model`` keeps only its arc to ``reg_clk``. The damaged-copy
-run of the Liberty check fails because those lines fail as well. Both stand
-in ``signoff/pending``; the fix belongs in the view generation or in the
-check, and is not made yet.
+The same two lines fail at the typical and fast corners. The models were
+right: each has both setup arcs of ``rst_n``, to ``clk`` and to ``reg_clk``,
+since the repair adds a synchronizer of ``rst_n`` on ``reg_clk``. The check
+was wrong: it took one path from each input, and the paths under the
+resets' ``set_max_delay`` share one path group whatever clock captures
+them, so it kept the arc to ``clk`` on the block side and the one to
+``reg_clk`` on the model side. The damaged-copy run failed because those
+lines failed as well. The check was mended at commit b993801 (one search per
+input and capture clock) and then passed on this block and these views at
+every corner, with 1,899 figures, and its damaged copies, a second one
+with ``rst_n``'s arc to ``reg_clk`` removed among them, failed as they
+should; run 21 has the output.
 
 The hand-off SDC check, run on its own after that stop
 (``make check-handoff-sdc`` for the 1.2 block), passes in every case::

@@ -16,12 +16,11 @@ per-link enable register `LINK_ENABLE` (0x0C) and a repair of the register
 port, both as patches in `eco/`, taken through the whole flow of release 1.0
 (`make release-1.2`). Its block gives **`SIGNOFF PASS menkib_srt_1_2: 29 passed`** (run 20, on the
 stages of commit 0525b2a, with no sign-off check open and the nine committed
-views in `views/` rebuilt equal). `signoff/pending` lists two of the
-project's own checks, the Liberty check and its damaged-copy run, which fail
-on this block (below). It is not declared yet: the
-release run (one `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a
-clean clone, which now builds and signs off this block) has not been run on
-it.
+views in `views/` rebuilt equal), and the project's own checks and view
+checks pass on it, each also failing on its damaged copies; `signoff/pending`
+is empty. It is not declared yet: the release run (one `make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a clean clone, which builds and
+signs off this block) has not ended.
 
 **Release 1.0 is commit 752563c, signed off: `SIGNOFF PASS` with the
 release bars (run 16).** Its hand-off views and bus plan are those of that
@@ -85,15 +84,7 @@ Open and weak points:
 - A register host that keeps `reg_req` high across a reset of both domains
   gets that request again; no bench run covers this case (design review, C3,
   P2).
-- The Liberty check fails on the 1.2 block (listed in `signoff/pending`):
-  `rst_n` now also feeds a synchronizer on `reg_clk`, so the block has setup
-  arcs from `rst_n` to both clocks, and `write_timing_model` kept only the one
-  to `reg_clk` (2 of 1,899 port figures at each corner). Its damaged-copy run
-  fails for the same reason. The LEF check and its damaged copies and the
-  hand-off SDC check pass; the hand-off SDC check's damaged copy was not run
-  on this block.
-- The integration notes' Liberty comparison figures are release 1.0's; the
-  other timing, power, IR and scan figures there are release 1.2's.
+- The hand-off SDC check's damaged copy was not run on the 1.2 block.
 - DRC runs on 79 of 392 windows per draw; the whole die has not been run at once.
 - The Liberty models keep only the longest clock-to-output, so the chip adds
   35 ps of hold margin at the block's outputs (integration notes, Timing models).
