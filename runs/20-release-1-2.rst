@@ -140,7 +140,10 @@ The hand-off SDC check, run on its own after that stop
     PASS shift SS: setup committed 211.862 hand-off 211.862, hold committed 7.345 hand-off 7.345 (ps)
     PASS shift FF: setup committed 573.866 hand-off 573.866, hold committed 4.936 hand-off 4.936 (ps)
 
-Its damaged-copy run was not run on this block.
+Its damaged-copy run, run later on this block at commit b993801 (``make
+check-handoff-sdc-bad``), failed on its damaged copy as it should::
+
+    FAIL func SS: setup committed 3.424 hand-off 3.424, hold committed 7.345 hand-off -164.592 (ps), more than 0.5 ps apart in hold, hold_reg_clk_to_clk, setup_links
 
 Bench
 -----

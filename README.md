@@ -84,7 +84,6 @@ Open and weak points:
 - A register host that keeps `reg_req` high across a reset of both domains
   gets that request again; no bench run covers this case (design review, C3,
   P2).
-- The hand-off SDC check's damaged copy was not run on the 1.2 block.
 - DRC runs on 79 of 392 windows per draw; the whole die has not been run at once.
 - The Liberty models keep only the longest clock-to-output, so the chip adds
   35 ps of hold margin at the block's outputs (integration notes, Timing models).
