@@ -102,9 +102,9 @@ The run-by-run account is in `runs/history.rst` and the run records.
 block: the patched copies of the RTL and testbench, the testbench, coverage
 and mutants through `signoff`, the flow through global placement, the
 constraint, floorplan and scan checks on that database, and `signoff run
---early`. It ends with a line `ci: N passed, N failed`. On a clean clone of commit 5efcafa with an empty home it passed 6 of 6 in
-15 min 4 s, beside the view checks of run 20; later commits change documents
-and `signoff/pending` only.
+--early`. It ends with a line `ci: N passed, N failed`. On a clean clone of commit b993801 with an empty home it passed 6 of 6 in
+20 min 11 s, beside the synthesis and placement of the release run; later
+commits change documents only.
 
 `make signoff` builds the release 1.2 block from a clean checkout to GDS
 (the whole flow with the repair stage, `make release-1.2`), writes its
