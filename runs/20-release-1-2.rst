@@ -38,7 +38,7 @@ global route           29 min      no overflow; slow setup +2.2 ps, slow hold
 detailed route         2 h 1 min   0 violations, peak 41.1 GB (12 threads)
 final report, repair   22 min      440 threshold-voltage swaps; slow setup
 stage and GDS                      +3.5 ps, fast hold +5.0 ps (flow's figures)
-views                  VIEWTIME
+views                  18 min      LEF and pin order byte-equal to 1.0's
 =====================  ==========  ==============================================
 
 Detailed routing went 37,649, 4,159, 2,730, 86, 18, 17, 17, 0 violations
