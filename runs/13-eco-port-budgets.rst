@@ -87,17 +87,17 @@ its four rounds of at most 100 paths a corner were spent.
 and the project's own checks passed (scan shift, four-state on RTL and
 netlist, SLVT 4.95%, bus plan, and each check's bad case).
 
-=========================  ==========================  ===========================
-figure                     run 12                      run 13
-=========================  ==========================  ===========================
-hold WNS, FF               +1.1 ps (``link0_data[51]``)  +3.6 ps
-hold WNS, SS               +1.6 ps (``scan_in[1]``)      +1.6 ps (same path)
-hold WNS, TT               +6.8 ps                     +6.8 ps
-setup WNS, SS              +17.0 ps                    +17.0 ps
-swaps                      399                         398
-port-register skew, SS     37.0 ps                     37.3 ps
-verdict                    SIGNOFF PASS                SIGNOFF PASS
-=========================  ==========================  ===========================
+=========================  ==============================  ===========================
+figure                     run 12                          run 13
+=========================  ==============================  ===========================
+hold WNS, FF               +1.1 ps (``link0_data[51]``)    +3.6 ps
+hold WNS, SS               +1.6 ps (``scan_in[1]``)        +1.6 ps (same path)
+hold WNS, TT               +6.8 ps                         +6.8 ps
+setup WNS, SS              +17.0 ps                        +17.0 ps
+swaps                      399                             398
+port-register skew, SS     37.0 ps                         37.3 ps
+verdict                    SIGNOFF PASS                    SIGNOFF PASS
+=========================  ==============================  ===========================
 
 Findings:
 
