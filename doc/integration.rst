@@ -162,7 +162,8 @@ They were written without the OCV derates of the sign-off (5% on cells and
 wires, 10% on the SRAM), so the chip applies its own derates to them. Each
 model was compared in a wrapper with the flat block on the same parasitics
 (``make check-liberty``), each input against each clock that it reaches; the
-figures here are of the release 1.2 block and views of run 20. Setup and hold agree to 0.01 ps at every corner,
+figures here are of the release 1.2 block and views of its release run (run
+21), the same as run 20's. Setup and hold agree to 0.01 ps at every corner,
 ``rst_n`` included, which has a setup arc to ``clk`` and one to
 ``reg_clk`` (its two synchronizers), and the longest clock-to-output agrees
 to 3.8 ps, the model being the earlier, since it puts the

@@ -132,6 +132,33 @@ of its sign-off is in the README. Against release 1.0 it changes:
   testbench, constraints and flow scripts of release 1.0 (the patches apply
   to copies), and the locked limits.
 
+Release 1.2: signed off
+-----------------------
+
+Release 1.2 is commit b993801. One ``make signoff SIGNOFF_CORES=12
+SIGNOFF_ARGS=--release`` on a clean clone of it (run 21) built the block to
+GDS, wrote the views, which came out equal to the committed ones, and ran
+``signoff run signoff/menkib_srt_1_2.toml --release``, which gave
+``SIGNOFF PASS`` with 29 checks passed and nothing open. The lock check was
+not applicable in that clone, and ``signoff lock`` passes in the project's
+checkout. The project's own checks and the view checks passed in the same
+run, and each of them but the floorplan check also failed on its damaged
+input; the floorplan check fails on its damaged copy in CI. What release
+1.0's sign-off covers and leaves out (Signed off, Not run) holds for
+release 1.2 as well.
+
+===================================  ===========================================
+target                               result (run 21)
+===================================  ===========================================
+setup at SS, 1.0 GHz                 +3.4 ps
+hold at FF and SS                    +4.9 ps and +7.3 ps
+latency and event span               70 and 64 cycles (at most 76 and 64)
+throughput                           one stub per cycle on each lane
+SLVT share                           5.12% (at most 25%)
+static IR drop                       2.16% on VDD (at most 3%), an estimate
+outline                              279.72 x 139.86 um, 39,121.6 um2
+===================================  ===========================================
+
 Release 1.0 has the register-port fault, and so has the link-enable block
 of release 1.1 (an ECO on release 1.0's routed block, signed off in run 19
 and never declared; its stages run at commit a36ad7b). Release 1.2 is free

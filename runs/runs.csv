@@ -20,3 +20,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,database
 18-link-enable-signoff,2026-12-26,link-enable ECO sign-off attempt 1: function equiv frozen gatesim pass; routing drc lvs slack electrical fail; attempt 2 route rounds did not converge,-254.1,-1849,-39.5,,74 (signoff drc markers),16821,109737,build/link_enable/flow/results/asap7/menkib_srt/link_enable/6_final.odb (run 18 attempt 1)
 19-link-enable-route-fixed,2026-12-26,link-enable ECO: route with the held nets near the guides FIXED (22487 nets; 0 router violations; 39.4 GB; 2634 s) and VT-swap repair (28 swaps); SIGNOFF PASS of menkib_srt_link_enable (30 passed; not --release),8.3,0,5.0,,0 (signoff drc and routing pass),16821,109737,build/link_enable/flow/results/asap7/menkib_srt/link_enable/6_final.odb (run 19)
 20-release-1-2,2026-12-26,release 1.2: link enable and register-port repair through the whole flow (make release-1.2; not a release run); SIGNOFF PASS menkib_srt_1_2 (29 passed; not --release); views committed,3.4,0,4.9,0,0 (signoff drc and routing pass),16839,109512,build/release_1_2/flow/results/asap7/menkib_srt/eco/6_final.odb (run 20)
+21-release-1-2-rebuild,2026-12-27,release 1.2 release run: make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release on a clean clone of b993801; SIGNOFF PASS menkib_srt_1_2 (29 passed; --release); views rebuilt equal; own and view checks pass,3.4,0,4.9,0,0 (signoff drc and routing pass),16839,109512,build/release_1_2/flow/results/asap7/menkib_srt/eco/6_final.odb (run 21)

@@ -11,16 +11,16 @@ project's own Tcl.
 
 ![floorplan of the release 1.2 block (run 20): the sixteen SRAMs along the north edge; lane tiles 0 to 3 from west to east in green, yellow, teal and magenta, each with its four SRAMs; the eight link units in orange along the south edge, where the link pins are](doc/images/menkib_srt_floorplan.png)
 
-**Release 1.2 is the block for the chip.** It is release 1.0's RTL with the
-per-link enable register `LINK_ENABLE` (0x0C) and a repair of the register
-port, both as patches in `eco/`, taken through the whole flow of release 1.0
-(`make release-1.2`). Its block gives **`SIGNOFF PASS menkib_srt_1_2: 29 passed`** (run 20, on the
-stages of commit 0525b2a, with no sign-off check open and the nine committed
-views in `views/` rebuilt equal), and the project's own checks and view
-checks pass on it, each also failing on its damaged copies; `signoff/pending`
-is empty. It is not declared yet: the release run (one `make signoff
-SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on a clean clone, which builds and
-signs off this block) has not ended.
+**Release 1.2 is the block for the chip: commit b993801, signed off with the
+release bars (run 21).** It is release 1.0's RTL with the per-link enable
+register `LINK_ENABLE` (0x0C) and a repair of the register port, both as
+patches in `eco/`, taken through the whole flow of release 1.0 (`make
+release-1.2`). One `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release` on
+a clean clone of b993801 built the block to GDS, wrote the nine views in
+`views/` equal to the committed ones, and gave **`SIGNOFF PASS
+menkib_srt_1_2: 29 passed`** with nothing open; the project's own checks and
+the view checks passed in the same run, each also failing on its damaged
+copies, and `signoff/pending` is empty. Later commits change documents only.
 
 **Release 1.0 is commit 752563c, signed off: `SIGNOFF PASS` with the
 release bars (run 16).** Its hand-off views and bus plan are those of that
@@ -39,11 +39,12 @@ twice. Release 1.2 is free of it (interface, Resets; release notes).
 
 ## Targets and results
 
-These are release 1.2's figures, from run 20 (run 20's record and the
-`menkib_srt_1_2` rows of `runs/signoff.csv`), with release 1.0's (run 16,
-752563c) beside them.
+These are release 1.2's figures, from its release run, run 21 (commit
+b993801; run 21's record), which gave the same sign-off figures as run 20
+(the `menkib_srt_1_2` rows of `runs/signoff.csv`), with release 1.0's (run
+16, 752563c) beside them.
 
-| target | specification | release 1.2 (run 20) | release 1.0 (run 16) |
+| target | specification | release 1.2 (run 21) | release 1.0 (run 16) |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 ns | +3.4 ps worst slack (extracted, 5% OCV) | +17.0 ps |
 | hold at FF (and SS) | met | +4.9 ps at FF, +7.3 ps at SS, in both modes | +4.4 ps, +5.6 ps |
@@ -68,16 +69,17 @@ These are release 1.2's figures, from run 20 (run 20's record and the
 Closed: the specification, interface and RTL at full size (release 1.0's
 frozen at 2cd255c, with the two patches of release 1.2 in `eco/`), the
 testbench through `signoff` with coverage and mutants, the flow to GDS with
-the repair stage, the whole sign-off of the release 1.2 block with
-no sign-off check open, the bus plan against that block (`doc/bus_plan.rst`),
-the own checks (scan shift, four-state, SLVT, bus plan, each also failing on
-its damaged input) and the floorplan check on it, and its hand-off views (the
-LEF and pin order byte-equal to release 1.0's).
+the repair stage, the release run of the release 1.2 block (run 21:
+`SIGNOFF PASS` with the release bars and nothing open), the bus plan
+against that block (`doc/bus_plan.rst`), the own checks (scan shift,
+four-state, SLVT, bus plan, each also failing on its damaged input) and the
+floorplan check on it, and its hand-off views with their checks (the LEF
+and pin order byte-equal to release 1.0's; the Liberty models against the
+flat block, each input to each clock it reaches; the hand-off SDCs against
+the committed constraints).
 
 Open and weak points:
 
-- Release 1.2 is not declared: its release run on a clean clone has not
-  been run, and `signoff` ran on it without `--release`.
 - Setup margin at SS is thin: +3.4 ps, on a clock-gate enable in lane 3.
 - Hold margins are thin (+4.9 ps at FF, +7.3 ps at SS), and the clock-pin
   slew is 56.6 ps against 60 ps.
@@ -111,9 +113,10 @@ commits change documents only.
 hand-off views (`make release-1.2-views`), runs `signoff run
 signoff/menkib_srt_1_2.toml`, and then the project's own checks (scan shift,
 four-state, SLVT share, bus plan, each also on a damaged input), the
-floorplan check and the view checks with their damaged copies. In run 20 the flow took 3 h 41 min (detailed routing 2 h 1 min at a peak
-of 41.1 GB), the views 18 min and the sign-off with `SIGNOFF_CORES=12`
-32 min.
+floorplan check and the view checks with their damaged copies. In run 21
+(the release run) it took 6 h 8 min: the flow 4 h 7 min (detailed routing
+2 h 18 min at a peak of 41.0 GB), the views 25 min, the sign-off with
+`SIGNOFF_CORES=12` 44 min and the checks 53 min.
 Make `build/` a link to a folder with room for about 25 GB first. `make
 signoff SIGNOFF_ARGS=--release` applies the release bars. Release 1.0's
 block is still built by `make eco` from the frozen RTL and signed off by
