@@ -58,8 +58,9 @@ check                  what it holds
 =====================  ==================================================================
 
 Each committed file names its generator in its first line. The committed
-views were written from the block of run 15, and the release rebuild (run
-16, commit 752563c) wrote every one of them again byte for byte.
+views are those of the release 1.2 block. They were written in run 20, and
+the release run (run 21, commit b993801) wrote every one of them again byte
+for byte.
 
 Release 1.2
 -----------
@@ -79,9 +80,8 @@ event span of 64 cycles and the throughput of four stubs per cycle do not
 move. A register request that the host still holds after a register-port
 reset is no longer performed twice (interface description, Resets).
 
-The figures on this page are those of the release 1.2 block (run 20) where
-a section says so, and otherwise release 1.0's (runs 15 and 16), which the
-README lists as not yet measured again.
+The figures on this page are those of the release 1.2 block unless a
+sentence names release 1.0.
 
 Placement
 ---------
